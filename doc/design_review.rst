@@ -1,0 +1,152 @@
+Chabahar-CLS design review
+==========================
+
+The design plan was examined against the specification by working concrete cases through it. Each
+row below is a fault that a case showed, with the change made. "Chabahar-CLS design plan" and
+"Chabahar-CLS interface specification" include every fix. A serious finding breaks a correctly loaded
+block or misses a target or rule of the specification. A minor one needs a malformed or corrupted
+table, leaves an outcome undefined, or leaves a margin thin. A finding that needs a placed or routed layout names the run
+that will close it, and stays open until that run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The kit's SRAM models OR a write into the stored word, so the clear leaves unknowns and a leaf
+       rewritten from {row 0x10, count 2} to {row 0x21, count 1} reads {0x31, 3}
+     - Serious
+     - Own overwrite models behind the wrappers, named for every simulation and for sign-off
+     - planned: a zero write clears a word and a rewrite replaces it, on RTL and netlist
+   * - 2
+     - With the key copied into the channels together with the row address, key A (row 5) was
+       compared with the row of key B (row 9) that followed it
+     - Serious
+     - Key fields copied one edge after the row address (edge 12)
+     - planned: back-to-back one-row and multi-row keys with different fields and winning lanes
+   * - 3
+     - A bucket write queued behind 15 eight-row keys retires about 130 cycles after insertion,
+       while an early acknowledge let software stage the next entry within 50 ns
+     - Serious
+     - Acknowledge after the last slot has passed the macro, or the read data is assembled, and
+       the core's copy of the entry is held until then
+     - planned: back-to-back commands behind eight-row buckets with ``result_ready`` low
+   * - 4
+     - An APB reset during a command delayed in the core, then a new command: the old
+       acknowledge completed the new one, which never happened
+     - Serious
+     - Command tag sent with the request and echoed with the acknowledge (see also A)
+     - planned: APB reset during a delayed command, then a write that must land
+   * - 5
+     - With eight-row keys and no issue credits left, an eight-slot bucket read added 8 entries to
+       a full 16-entry issue FIFO
+     - Serious
+     - Commands take issue credits for all their slots
+     - planned: the same case, with an assertion on the FIFO level
+   * - 6
+     - A synchronous reset synchroniser left ``key_ready`` and ``result_valid`` high for up to
+       three edges after ``core_rst_n`` fell, and a key taken there was lost
+     - Serious
+     - The synchroniser asserts at once and gates the handshake outputs
+     - planned: a key offered at each of the first three edges after reset, in mid-traffic
+   * - 7
+     - A synchronised bus reset left ``pbus_out`` live for three edges after assertion and sent
+       zeroed words after release
+     - Serious
+     - No reset on the packet bus stages, and no bus reset port
+     - planned: the two-edge relation checked in every cycle, across core and APB resets
+   * - 8
+     - Three 84 um rows and two fixed 40 um channels filled 332 of 332.5 um, the APB logic and
+       clock roots fell on a macro, and the encoder had no place at the centre
+     - Serious
+     - Channels of (H - 252)/2, at least 30 um, and a full-height spine at the centre of the
+       bucket field
+     - first placement
+   * - 9
+     - Four-row keys need 1440 of the 1449.3 million slots a second, and APB writes at their fastest
+       (16.7 million slots) cut the key rate to 358.2 million
+     - Serious
+     - Command slots spaced to one in 192 cycles on average
+     - planned: the sustained throughput run with table writes running
+   * - 10
+     - At 45% of 690 ps, ``scan_en`` had about 360 ps to reach 10,000 scan-enable pins up to
+       520 um away
+     - Serious
+     - ``scan_en`` held at 0 by case analysis in ``func``, scan ports timed in ``shift``
+     - first routed sign-off run, both modes
+   * - 11
+     - Hold cells on every write-data pin (about 17,200) and counted tap cells raised the estimate to
+       87,000, and the sizing rule would have moved ``LANES`` to a value the grid could not hold
+     - Serious
+     - No hold cells on write data, instances counted as placed cells without tap, fill and decap,
+       channel grid derived from ``LANES``
+     - first synthesis and first placement counts
+   * - 12
+     - The staged entry as a one-cycle path from the spine to the far write-data pins was up to
+       460 um, 663 to 736 ps with hold cells
+     - Serious
+     - A copy of the entry in every channel and trie level, loaded while the command waits to
+       enter
+     - first placement
+   * - 13
+     - A leaf {row 252, count 6} read rows 0 and 1 of another bucket, and a count above 8 had no
+       defined outcome
+     - Minor
+     - Such a leaf is malformed: miss with the parity-error bit, counted
+     - planned: both cases, with the malformed counter read back
+   * - 14
+     - Trie levels skipped after a leaf and empty buckets fed unknowns from unread macros into the
+       entry and lane registers
+     - Minor
+     - Every use of ``rd_out`` masked by the registered read enable
+     - planned: the four-state run after reset
+   * - 15
+     - The issuer to the far channel was up to 465 um and the result credit return from the east
+       edge up to 590 um in one cycle
+     - Minor
+     - One cycle per long wire, the result pop registered at the east edge and once more on the
+       way to the admission logic
+     - first placement
+   * - 16
+     - A bucket channel reached 60% density with write-data hold cells
+     - Minor
+     - As 11, about 46% (estimate)
+     - first placement, density map
+   * - A
+     - After an APB reset the one-bit tag restarts at a fixed value, so a new command could carry the
+       tag of the old command still in the core and take its acknowledge
+     - Serious
+     - The APB side raises a request only when the synchronised core busy level and acknowledge
+       are low, and the minimum reset length covers the synchronisers on both sides
+     - planned: APB reset in each cycle of a command in flight, then a new write that must land
+   * - B
+     - Supply via stacks from M8 and M9 down to the rails could land on reserved M6 and M7 tracks
+     - Serious
+     - The rails are fed from M5 straps in the cell areas too, stacks from M5 to M8 stand only
+       between reserved tracks, and supply shapes are part of the reserved-track check
+     - first routed sign-off run
+   * - C
+     - A saturated key stream takes every issue credit as it returns, so a command waiting for
+       free credits could wait without bound
+     - Serious
+     - ``key_ready`` held low while a command is due until credits for all its slots are free, which
+       bounds the APB wait
+     - planned: a bucket read under a saturated eight-row key stream, ended within the longest wait
+   * - D
+     - An APB reset near a clock edge while the request crossed could clear the entry and index
+       that the core was about to copy, and launch a write of zero at index 0
+     - Serious
+     - The APB reset clears only the handshake control flops, never the entry, target or read-data
+       registers
+     - planned: APB reset in each cycle of the request crossing, with the table read back
+   * - E
+     - A trie entry with a parity error had no defined outcome, and a node at level 4 would have
+       sent a bucket read to an arbitrary row
+     - Minor
+     - Miss with the parity-error bit and no bucket read, and a node at level 4 is malformed
+     - planned: a parity error at each level and a node at level 4
