@@ -112,32 +112,32 @@ module classifier_smoke_tb;
   // inputs change on the falling edge, because Verilator lets a gated clock
   // see an input that the testbench changes at the same rising edge
   int accept_edges [$];
-  logic [15:0] sent_tags [$];
+  logic [RESULT_W-1:0] expected_results [$];
   int results = 0;
 
-  task automatic send_key(input logic [KEY_W-1:0] key);
+  task automatic send_key(input logic [KEY_W-1:0] key, input logic [15:0] id = 16'd0, input logic hit = 1'b0);
     key_valid = 1'b1;
     key_data = key;
     while (!key_ready) begin
       @(negedge core_clk);
     end
     accept_edges.push_back(cycle + 1);
-    sent_tags.push_back(key[15:0]);
+    expected_results.push_back({id, hit, 1'b0, key[15:0]});
     @(negedge core_clk);
     key_valid = 1'b0;
   endtask
 
   always @(negedge core_clk) begin
     if (check_known && result_valid && result_ready) begin
-      if (sent_tags.size() == 0) begin
+      if (expected_results.size() == 0) begin
         fail("result without a key");
       end else begin
         int latency;
-        logic [15:0] tag;
+        logic [RESULT_W-1:0] expected;
         latency = cycle - accept_edges.pop_front();
-        tag = sent_tags.pop_front();
-        if (result_data !== {16'd0, 1'b0, 1'b0, tag}) begin
-          fail($sformatf("result %h, expected a miss with tag %h", result_data, tag));
+        expected = expected_results.pop_front();
+        if (result_data !== expected) begin
+          fail($sformatf("result %h, expected %h", result_data, expected));
         end
         if (latency != LATENCY) begin
           fail($sformatf("latency %0d, expected %0d", latency, LATENCY));
@@ -184,16 +184,38 @@ module classifier_smoke_tb;
     if (value !== expected) fail($sformatf("read %h gave %h, expected %h", address, value, expected));
   endtask
 
-  task automatic read_table(input logic [2:0] table_code, input logic [13:0] index, input logic [31:0] expected);
+  task automatic write_table(input logic [2:0] table_code, input logic [13:0] index, input logic [127:0] entry);
+    for (int word = 0; word < 4; word++) begin
+      apb_write(12'(4 * word), entry[32*word +: 32]);
+    end
+    apb_write(12'h010, {13'd0, table_code, 2'd0, index});
+    apb_write(12'h014, 32'h1);
+  endtask
+
+  task automatic read_table(input logic [2:0] table_code, input logic [13:0] index, input logic [127:0] expected);
     apb_write(12'h010, {13'd0, table_code, 2'd0, index});
     apb_write(12'h014, 32'h0);
-    apb_read(12'h020, expected);
-    for (int word = 1; word < 4; word++) begin
-      apb_read(12'(12'h020 + 4 * word), 32'h0);
+    for (int word = 0; word < 4; word++) begin
+      apb_read(12'(12'h020 + 4 * word), expected[32*word +: 32]);
     end
   endtask
 
-  localparam logic [31:0] TRIE_ENTRY = 32'h03050600;
+  function automatic logic [127:0] with_parity(input logic [ENTRY_PAYLOAD_W-1:0] payload);
+    logic [ENTRY_PARITY_W-1:0] parity;
+    for (int k = 0; k < 14; k++) begin
+      parity[k] = ^payload[8*k +: 8];
+    end
+    parity[14] = payload[112];
+    return {parity, payload};
+  endfunction
+
+  // leaf {first row 0x21, one row} at level 1 index 0xabc, and a rule in lane 45 of row 0x21
+  // that takes every key, with ID 0x1234
+  localparam logic [127:0] TRIE_ENTRY = 128'h00008442;
+  localparam logic [7:0] RULE_ROW = 8'h21;
+  localparam logic [5:0] RULE_LANE = 6'd45;
+  localparam logic [15:0] RULE_ID = 16'h1234;
+  logic [127:0] rule;
 
   initial begin
     repeat (3) @(posedge apb_pclk);
@@ -220,13 +242,25 @@ module classifier_smoke_tb;
     repeat (LATENCY + 10) @(negedge core_clk);
     if (results != KEYS) fail($sformatf("%0d results for %0d keys", results, KEYS));
 
-    // one trie entry written and read back
-    apb_write(12'h000, TRIE_ENTRY);
-    apb_write(12'h010, {13'd0, TABLE_TRIE2, 16'h00ab});
-    apb_write(12'h014, 32'h1);
-    read_table(TABLE_TRIE2, 14'h00ab, TRIE_ENTRY);
-    read_table(TABLE_TRIE2, 14'h00a8, 32'h0);
-    read_table(TABLE_COUNTERS, 14'h0, 32'h0);
+    // one rule written and read back, then a key that finds it
+    rule = '0;
+    rule[ENTRY_VALID_BIT] = 1'b1;
+    rule[ENTRY_PROTOCOL_ANY_BIT] = 1'b1;
+    rule[ENTRY_DSCP_ANY_BIT] = 1'b1;
+    rule[ENTRY_ID_LSB +: 16] = RULE_ID;
+    rule = with_parity(rule[ENTRY_PAYLOAD_W-1:0]);
+    write_table(TABLE_TRIE1, 14'h0abc, TRIE_ENTRY);
+    write_table(TABLE_BUCKET, {RULE_ROW, RULE_LANE}, rule);
+    read_table(TABLE_TRIE1, 14'h0abc, TRIE_ENTRY);
+    read_table(TABLE_TRIE1, 14'h0abd, '0);
+    read_table(TABLE_BUCKET, {RULE_ROW, RULE_LANE}, rule);
+    read_table(TABLE_BUCKET, {RULE_ROW, RULE_LANE - 6'd1}, '0);
+    read_table(TABLE_COUNTERS, 14'h0, '0);
+    @(negedge core_clk);
+    send_key({32'h0a000001, 32'habc12345, 16'd1024, 16'd80, 8'd6, 6'd0, 2'd0, 16'h77aa}, RULE_ID, 1'b1);
+    send_key({32'h0a000001, 32'habd12345, 16'd1024, 16'd80, 8'd6, 6'd0, 2'd0, 16'h77ab});
+    repeat (LATENCY + 10) @(negedge core_clk);
+    if (results != KEYS + 2) fail($sformatf("%0d results for %0d keys", results, KEYS + 2));
 
     repeat (10) @(negedge core_clk);
     if (errors == 0) begin
