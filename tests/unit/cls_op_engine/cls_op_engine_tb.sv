@@ -410,6 +410,19 @@ module cls_op_engine_tb;
     apb_write(12'h014, 32'h1, 1'b1);
     core_rst_n = 1'b1;
 
+    // both counters stop at 65535
+    repeat (50) @(posedge apb_pclk);
+    @(negedge core_clk);
+    result_perr_pulse <= 1'b1;
+    malformed_pulse <= 1'b1;
+    repeat (65540) @(negedge core_clk);
+    result_perr_pulse <= 1'b0;
+    repeat (65530) @(negedge core_clk);
+    malformed_pulse <= 1'b0;
+    apb_write(12'h010, {13'd0, TABLE_COUNTERS, 16'd0});
+    apb_write(12'h014, 32'h0);
+    check_rdata(128'hffffffff);
+
     repeat (10) @(posedge apb_pclk);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -420,7 +433,7 @@ module cls_op_engine_tb;
   end
 
   initial begin
-    #200us;
+    #400us;
     $display("BENCH FAIL watchdog");
     $finish;
   end
