@@ -551,7 +551,9 @@ Long wires
 Each long wire has a cycle of its own. A buffered wire of about 470 um takes about 310 ps at the
 slow corner (estimate), which leaves the rest of a 690 ps cycle for the launching and capturing
 registers. The lengths below are Manhattan distances between the unit positions of the floorplan
-(derived).
+(derived). The result credit return is the one wire above 470 um. It runs from a register at the
+east edge to a register in ``u_admit`` with no logic at either end, and its estimated 435 ps of
+wire fit the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -575,9 +577,9 @@ registers. The lengths below are Manhattan distances between the unit positions 
    * - Combiner to the result FIFO
      - 17
      - up to 250 um
-   * - Result FIFO pop to the admission logic, two registers
-     - two cycles
-     - about 660 um, two hops under 420 um
+   * - Result credit, east edge to the admission logic
+     - one cycle
+     - about 660 um
    * - Issue FIFO pop to the admission logic
      - one cycle
      - up to 420 um
@@ -692,9 +694,9 @@ key's last row (edge 10 for one row). The return is registered once on its way t
 16 credits keep one-row keys at one per cycle with 4 to spare (derived).
 
 A result credit is out from acceptance until the result leaves (edge 17 for one row, taken at
-edge 18 with ``result_ready`` high), the pop is registered at the east edge (19) and once more in
-the spine (20), and ``key_ready`` follows (21). The loop of about 21 cycles is within the 32 credits
-with 11 to spare (derived). The issue FIFO and the result FIFO never overflow, because credits
+edge 18 with ``result_ready`` high). The transfer is registered at the east edge (edge 18) and again
+on arrival at ``u_admit`` (edge 19), and ``key_ready`` follows (edge 20). The loop of 20 cycles is
+within the 32 credits with 12 to spare (derived). The issue FIFO and the result FIFO never overflow, because credits
 cover every item, commands included.
 
 Hardware clear
