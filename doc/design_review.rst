@@ -5,8 +5,8 @@ The design plan was examined against the specification by working concrete cases
 row below is a fault that a case showed, with the change made. "Chabahar-CLS design plan" and
 "Chabahar-CLS interface specification" include every fix. A serious finding breaks a correctly loaded
 block or misses a target or rule of the specification. A minor one needs a malformed or corrupted
-table, leaves an outcome undefined, or leaves a margin thin. A finding that needs a placed or routed layout names the run
-that will close it, and stays open until that run exists.
+table, leaves an outcome undefined, or leaves a margin thin. Tests are named by their testbench run (``+test=NAME``). A finding that needs a placed or routed
+layout names the run that will close it, and stays open until that run exists.
 
 .. list-table::
    :header-rows: 1
@@ -22,44 +22,44 @@ that will close it, and stays open until that run exists.
        rewritten from {row 0x10, count 2} to {row 0x21, count 1} reads {0x31, 3}
      - Serious
      - Own overwrite models behind the wrappers, named for every simulation and for sign-off
-     - planned: a zero write clears a word and a rewrite replaces it, on RTL and netlist
+     - ``tables``, on RTL and on the netlist
    * - 2
      - With the key copied into the channels together with the row address, key A (row 5) was
        compared with the row of key B (row 9) that followed it
      - Serious
      - Key fields copied one edge after the row address (edge 12)
-     - planned: back-to-back one-row and multi-row keys with different fields and winning lanes
+     - ``lookup``
    * - 3
      - A bucket write queued behind 15 eight-row keys retires about 130 cycles after insertion,
        while an early acknowledge let software stage the next entry within 50 ns
      - Serious
      - Acknowledge after the last slot has passed the macro, or the read data is assembled, and
        the core's copy of the entry is held until then
-     - planned: back-to-back commands behind eight-row buckets with ``result_ready`` low
+     - ``backpressure``
    * - 4
      - An APB reset during a command delayed in the core, then a new command: the old
        acknowledge completed the new one, which never happened
      - Serious
      - Command tag sent with the request and echoed with the acknowledge (see also A)
-     - planned: APB reset during a delayed command, then a write that must land
+     - ``sweep_apb``
    * - 5
      - With eight-row keys and no issue credits left, an eight-slot bucket read added 8 entries to
        a full 16-entry issue FIFO
      - Serious
      - Commands take issue credits for all their slots
-     - planned: the same case, with an assertion on the FIFO level
+     - ``saturate``, with the issue FIFO's overflow assertion
    * - 6
      - A synchronous reset synchroniser left ``key_ready`` and ``result_valid`` high for up to
        three edges after ``core_rst_n`` fell, and a key taken there was lost
      - Serious
      - The synchroniser asserts at once and gates the handshake outputs
-     - planned: a key offered at each of the first three edges after reset, in mid-traffic
+     - ``resets``
    * - 7
      - A synchronised bus reset left ``pbus_out`` live for three edges after assertion and sent
        zeroed words after release
      - Serious
      - No reset on the packet bus stages, and no bus reset port
-     - planned: the two-edge relation checked in every cycle, across core and APB resets
+     - every run, across resets in ``resets``, ``sweep_apb`` and ``sweep_core``
    * - 8
      - Three 84 um rows and two fixed 40 um channels filled 332 of 332.5 um, the APB logic and
        clock roots fell on a macro, and the encoder had no place at the centre
@@ -72,7 +72,7 @@ that will close it, and stays open until that run exists.
        (16.7 million slots) cut the key rate to 358.2 million
      - Serious
      - Command slots spaced to one in 192 cycles on average
-     - planned: the sustained throughput run with table writes running
+     - ``workload``
    * - 10
      - At 45% of 690 ps, ``scan_en`` had about 360 ps to reach 10,000 scan-enable pins up to
        520 um away
@@ -98,19 +98,19 @@ that will close it, and stays open until that run exists.
        defined outcome
      - Minor
      - Such a leaf is malformed: miss with the parity-error bit, counted
-     - planned: both cases, with the malformed counter read back
+     - ``errors``
    * - 14
      - Trie levels skipped after a leaf and empty buckets fed unknowns from unread macros into the
        entry and lane registers
      - Minor
      - Every use of ``rd_out`` masked by the registered read enable
-     - planned: the four-state run after reset
+     - ``lookup``, and the four-state smoke run
    * - 15
      - The issuer to the far channel was up to 465 um and the result credit return from the east
        edge up to 590 um in one cycle
      - Minor
-     - One cycle per long wire, the result pop registered at the east edge and once more on the
-       way to the admission logic
+     - One cycle per long wire, with the result credit registered at the east edge and again on
+       arrival at the admission logic
      - first placement
    * - 16
      - A bucket channel reached 60% density with write-data hold cells
@@ -123,7 +123,7 @@ that will close it, and stays open until that run exists.
      - Serious
      - The APB side raises a request only when the synchronised core busy level and acknowledge
        are low, and the minimum reset length covers the synchronisers on both sides
-     - planned: APB reset in each cycle of a command in flight, then a new write that must land
+     - ``sweep_apb``
    * - B
      - Supply via stacks from M8 and M9 down to the rails could land on reserved M6 and M7 tracks
      - Serious
@@ -136,17 +136,17 @@ that will close it, and stays open until that run exists.
      - Serious
      - ``key_ready`` held low while a command is due until credits for all its slots are free, which
        bounds the APB wait
-     - planned: a bucket read under a saturated eight-row key stream, ended within the longest wait
+     - ``saturate``
    * - D
      - An APB reset near a clock edge while the request crossed could clear the entry and index
        that the core was about to copy, and launch a write of zero at index 0
      - Serious
      - The APB reset clears only the handshake control flops, never the entry, target or read-data
        registers
-     - planned: APB reset in each cycle of the request crossing, with the table read back
+     - ``sweep_apb``
    * - E
      - A trie entry with a parity error had no defined outcome, and a node at level 4 would have
        sent a bucket read to an arbitrary row
      - Minor
      - Miss with the parity-error bit and no bucket read, and a node at level 4 is malformed
-     - planned: a parity error at each level and a node at level 4
+     - ``errors``
