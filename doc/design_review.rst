@@ -5,8 +5,9 @@ The design plan was examined against the specification by working concrete cases
 row below is a fault that a case showed, with the change made. "Chabahar-CLS design plan" and
 "Chabahar-CLS interface specification" include every fix. A serious finding breaks a correctly loaded
 block or misses a target or rule of the specification. A minor one needs a malformed or corrupted
-table, leaves an outcome undefined, or leaves a margin thin. Tests are named by their testbench run (``+test=NAME``). A finding that needs a placed or routed
-layout names the run that will close it, and stays open until that run exists.
+table, leaves an outcome undefined, or leaves a margin thin. Tests are named by their testbench run
+(``+test=NAME``). A finding that needs a placed or routed layout names the run that will close it,
+and stays open until that run exists.
 
 .. list-table::
    :header-rows: 1
