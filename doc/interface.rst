@@ -387,8 +387,9 @@ Registers
    * - 0x018
      - ``STATUS``
      - R
-     - Bit 0 ``CORE_RESET`` (the core is in reset), bit 1 ``BUSY`` (the core has not finished a
-       command)
+     - Bit 0 ``CORE_RESET`` (the core is in reset), bit 1 ``BUSY`` (the core is handling a
+       command, which it does until it has seen the request fall a few cycles after the
+       ``COMMAND`` transfer ends)
    * - 0x020
      - ``RDATA0``
      - R
@@ -488,8 +489,8 @@ takes at most 160 ``apb_pclk`` cycles with the clocks at their specified frequen
 of the request crossing (3 ``apb_pclk`` and 3 ``core_clk`` cycles), the hardware clear when the core
 has just left reset (272 core cycles), the spacing after the previous command (at most 1536 core
 cycles), the wait for issue queue room (at most 144 core cycles), the slots and the pipeline (at
-most 24 core cycles), and the acknowledge crossing (3 ``apb_pclk`` cycles), about 1980 core cycles
-and 7 ``apb_pclk`` cycles in all. After an APB reset that cut a command short, the first new command
+most 24 core cycles), the acknowledge crossing (3 ``apb_pclk`` cycles) and the registered
+``apb_pready`` (1 ``apb_pclk`` cycle), about 1980 core cycles and 7 ``apb_pclk`` cycles in all. After an APB reset that cut a command short, the first new command
 can take up to twice as long, because it first waits for the earlier one to finish in the core.
 
 Resets
