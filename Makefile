@@ -1,0 +1,91 @@
+# flow variables
+DESIGN := classifier
+THREADS ?= 8
+FLOW_DIR ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/classifier_func.sdc
+SHIFT_SDC := constraints/classifier_shift.sdc
+SYNTH_DIR := $(FLOW_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+PLACE_DIR := $(FLOW_DIR)/place
+PLACED_DEF := $(PLACE_DIR)/$(DESIGN).def
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# a stage is redone when the content of its inputs changes: each has a stamp file holding their sums,
+# rewritten only when a sum differs
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)))
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(synthesize)
+
+# floorplan: outline and scan flops, macros and taps, pins, power grid, reserved tracks
+floorplan: $(FLOORPLAN_DIR)/5_tracks.odb
+
+$(eval $(call content_stamp,$(FLOORPLAN_DIR)/1_outline.sha256,$(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl $(LAYOUT_COMMON)))
+$(FLOORPLAN_DIR)/1_outline.odb: $(FLOORPLAN_DIR)/1_outline.sha256
+	$(call layout,flow/floorplan.tcl,$(SYNTH_NETLIST),$(basename $@))
+
+$(eval $(call content_stamp,$(FLOORPLAN_DIR)/2_macros.sha256,$(FLOORPLAN_DIR)/1_outline.odb flow/macros.tcl $(LAYOUT_COMMON)))
+$(FLOORPLAN_DIR)/2_macros.odb: $(FLOORPLAN_DIR)/2_macros.sha256
+	$(call layout,flow/macros.tcl,$(FLOORPLAN_DIR)/1_outline.odb,$(basename $@))
+
+$(eval $(call content_stamp,$(FLOORPLAN_DIR)/3_pins.sha256,$(FLOORPLAN_DIR)/2_macros.odb flow/pins.tcl $(LAYOUT_COMMON)))
+$(FLOORPLAN_DIR)/3_pins.odb: $(FLOORPLAN_DIR)/3_pins.sha256
+	$(call layout,flow/pins.tcl,$(FLOORPLAN_DIR)/2_macros.odb,$(basename $@))
+
+$(eval $(call content_stamp,$(FLOORPLAN_DIR)/4_grid.sha256,$(FLOORPLAN_DIR)/3_pins.odb flow/pdn.tcl flow/rules.tcl $(LAYOUT_COMMON)))
+$(FLOORPLAN_DIR)/4_grid.odb: $(FLOORPLAN_DIR)/4_grid.sha256
+	$(call layout,flow/pdn.tcl,$(FLOORPLAN_DIR)/3_pins.odb,$(basename $@))
+
+$(eval $(call content_stamp,$(FLOORPLAN_DIR)/5_tracks.sha256,$(FLOORPLAN_DIR)/4_grid.odb flow/tracks.tcl flow/rules.tcl $(LAYOUT_COMMON)))
+$(FLOORPLAN_DIR)/5_tracks.odb: $(FLOORPLAN_DIR)/5_tracks.sha256
+	$(call layout,flow/tracks.tcl,$(FLOORPLAN_DIR)/4_grid.odb,$(basename $@))
+
+# placement: a first global placement and the scan chains by location, then the timed placement
+place: $(PLACE_DIR)/$(DESIGN).odb
+
+$(eval $(call content_stamp,$(PLACE_DIR)/1_scan.sha256,$(FLOORPLAN_DIR)/5_tracks.odb flow/scan_chains.tcl flow/scan.tcl flow/rules.tcl $(LAYOUT_COMMON)))
+$(PLACE_DIR)/1_scan.odb: $(PLACE_DIR)/1_scan.sha256
+	$(call layout,flow/scan_chains.tcl,$(FLOORPLAN_DIR)/5_tracks.odb,$(basename $@))
+
+$(eval $(call content_stamp,$(PLACE_DIR)/$(DESIGN).sha256,$(PLACE_DIR)/1_scan.odb flow/place.tcl flow/rules.tcl $(LAYOUT_COMMON)))
+$(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/$(DESIGN).sha256
+	$(call layout,flow/place.tcl,$(PLACE_DIR)/1_scan.odb,$(basename $@))
+
+# floorplan and scan targets held against the placed design, and the check seen to fail on a bad input
+CHECK_DIR := $(FLOW_DIR)/check
+BAD_FLOORPLAN := tests/cases/floorplan
+
+check-floorplan: $(PLACE_DIR)/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)
+	DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1 || \
+	  { grep '^check_floorplan' $(CHECK_DIR)/floorplan.log; exit 1; }
+	@grep '^check_floorplan' $(CHECK_DIR)/floorplan.log
+
+check-floorplan-bad: $(PLACE_DIR)/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)
+	sed -f $(BAD_FLOORPLAN)/flipped_macro.sed $(PLACED_DEF) > $(CHECK_DIR)/flipped_macro.def
+	@if DEF=$(CHECK_DIR)/flipped_macro.def openroad -exit -no_init scripts/check_floorplan.tcl \
+	    > $(CHECK_DIR)/flipped_macro.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a flipped macro and a moved pin"; exit 1; fi
+	@while read -r line; do \
+	  grep -qxF "$$line" $(CHECK_DIR)/flipped_macro.log || { echo "check-floorplan-bad: missing: $$line"; exit 1; }; \
+	done < $(BAD_FLOORPLAN)/expected.txt
+	@echo "check-floorplan-bad: failed as expected"
