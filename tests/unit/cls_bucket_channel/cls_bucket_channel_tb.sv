@@ -199,6 +199,10 @@ module cls_bucket_channel_tb #(
   int     hits_seen = 0;
   int     credit_limit_hits = 0;
   int     exact_latency = 0;
+  int     masked_rows = 0;
+  int     masked_ahead = 0;
+  longint key_start = 0;
+  int     key_rows = 0;
   int     ready_mode = 0;
   longint cycle = 0;
 
@@ -343,6 +347,8 @@ module cls_bucket_channel_tb #(
       end
       expect_row = quiet_expect(row);
       if (row.read) begin
+        int masked_lane;
+        masked_lane = LANES;
         for (int lane = LANES - 1; lane >= 0; lane--) begin
           if (entry_hits(table_model[row.addr][lane], key)) begin
             expect_row.hit = 1'b1;
@@ -351,6 +357,16 @@ module cls_bucket_channel_tb #(
           end
           if (parity_error(table_model[row.addr][lane])) begin
             expect_row.perr = 1'b1;
+            if (entry_hits(with_parity(table_model[row.addr][lane]), key)) begin
+              masked_lane = lane;
+            end
+          end
+        end
+        // an entry that matches but fails its parity check, below the winner or alone
+        if (masked_lane < LANES) begin
+          masked_rows++;
+          if (expect_row.hit && masked_lane < int'(expect_row.lane)) begin
+            masked_ahead++;
           end
         end
       end
@@ -465,9 +481,19 @@ module cls_bucket_channel_tb #(
             credit_limit_hits++;
           end
         end
-        // the row is on the bus from this edge (10); its result is taken at edge 18 at the earliest
-        if (row.kind == ITEM_KEY && row.last) begin
-          result_due.push_back((ready_mode == 0) ? cycle + 8 : -(cycle + 8));
+        // This edge is edge 10 of the key's first row. With R rows result_valid
+        // rises after edge 16 + R and the transfer is seen at the edge after.
+        if (row.kind == ITEM_KEY) begin
+          longint due;
+          if (row.first) begin
+            key_start = cycle - 10;
+            key_rows = 0;
+          end
+          key_rows++;
+          if (row.last) begin
+            due = key_start + 16 + key_rows + 1;
+            result_due.push_back((ready_mode == 0) ? due : -due);
+          end
         end
       end else begin
         row_valid <= 1'b0;
@@ -497,6 +523,14 @@ module cls_bucket_channel_tb #(
   endtask
 
   // stimulus
+  // a parity bit flipped, so the entry still matches its key but must never hit
+  function automatic logic [ENTRY_W-1:0] with_parity_error(input logic [ENTRY_W-1:0] entry);
+    int flip;
+    flip = ENTRY_PARITY_LSB + $urandom_range(0, ENTRY_PARITY_W - 1);
+    entry[flip] = !entry[flip];
+    return entry;
+  endfunction
+
   function automatic logic [ENTRY_W-1:0] random_entry(input int bucket);
     key_fields_t        key;
     logic [ENTRY_W-1:0] entry;
@@ -507,13 +541,20 @@ module cls_bucket_channel_tb #(
     if (choice == 6 && $urandom_range(0, 3) != 0) begin
       choice = 0;
     end
-    if (choice < 5 || bucket_keys[bucket].size() == 0) begin
+    if (choice == 8 && $urandom_range(0, 1) != 0) begin
+      choice = 9;
+    end
+    if (choice < 5 || choice == 8 || bucket_keys[bucket].size() == 0) begin
       key = random_key();
       if (bucket_keys[bucket].size() != 0 && $urandom_range(0, 1) == 1) begin
         key = bucket_keys[bucket][$urandom_range(0, bucket_keys[bucket].size() - 1)];
       end
       bucket_keys[bucket].push_back(key);
-      return entry_for_key(key, 16'($urandom));
+      entry = entry_for_key(key, 16'($urandom));
+      if (choice == 8) begin
+        entry = with_parity_error(entry);
+      end
+      return entry;
     end
     entry = with_parity({$urandom, $urandom, $urandom, $urandom});
     if (choice == 5) begin
@@ -613,6 +654,27 @@ module cls_bucket_channel_tb #(
     end
     drain();
 
+    // matching entries with a parity error pass the hit to the next lane or channel
+    begin
+      key_fields_t key;
+      key = random_key();
+      bucket_keys[1].push_back(key);
+      push_bucket_write(0, 1, with_parity_error(entry_for_key(key, 16'h0101)));
+      push_bucket_write(0, 2, entry_for_key(key, 16'h0202));
+      push_key(key, 0, 1, 1'b0);
+      push_bucket_write(0, 2, with_parity_error(entry_for_key(key, 16'h0202)));
+      push_bucket_write(0, 9, entry_for_key(key, 16'h0909));
+      push_key(key, 0, 1, 1'b0);
+      push_bucket_write(0, 9, with_parity_error(entry_for_key(key, 16'h0909)));
+      push_key(key, 0, 1, 1'b0);
+      push_bucket_read(0, 9);
+      push_bucket_write(0, 1, '0);
+      push_bucket_write(0, 2, '0);
+      push_bucket_write(0, 9, '0);
+      push_key(key, 0, 1, 1'b0);
+    end
+    drain();
+
     // fill the buckets, with lookups between the writes
     for (int b = 0; b < BUCKETS; b++) begin
       for (int w = 0; w < 3 * bucket_rows[b]; w++) begin
@@ -640,8 +702,10 @@ module cls_bucket_channel_tb #(
     check(perr_seen == perr_expected, $sformatf("parity results %0d, expected %0d", perr_seen, perr_expected));
     check(credits_seen == results_taken, $sformatf("credits %0d, results %0d", credits_seen, results_taken));
     check(exact_latency > 100, "too few results timed exactly");
+    check(masked_rows > 20 && masked_ahead > 5, $sformatf("too few rows with a matching entry that fails parity: %0d, %0d below a hit", masked_rows, masked_ahead));
     check(credit_limit_hits > 0, "the result queue never reached the credit limit");
     $display("results %0d, hits %0d, parity results %0d, operations %0d, exact latency %0d, full queue %0d", results_taken, hits_seen, perr_seen, ops_seen, exact_latency, credit_limit_hits);
+    $display("rows with a matching entry that fails parity %0d, %0d of them below the winning lane", masked_rows, masked_ahead);
     $display("channel: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "bucket channel bench failed");

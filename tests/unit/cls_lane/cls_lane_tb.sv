@@ -3,9 +3,8 @@ module cls_lane_tb;
 
   logic [127:0] entry;
   key_fields_t  key;
-  logic         hit;
+  logic         match;
   logic         perr;
-  logic [15:0]  id;
 
   cls_lane dut (
     .entry(entry),
@@ -14,31 +13,38 @@ module cls_lane_tb;
     .dst_port(key.dst_port),
     .protocol(key.protocol),
     .dscp(key.dscp),
-    .hit(hit),
-    .perr(perr),
-    .id(id)
+    .match(match),
+    .perr(perr)
   );
 
   int passed = 0;
   int failed = 0;
   int hits_seen = 0;
+  int masked_seen = 0;
 
+  // The lane leaves parity out of its match, so the expected match is the
+  // model's hit on the same payload with its parity repaired.
   task automatic check(input string name, input logic expect_hit);
     logic expect_perr;
+    logic expect_match;
     #1;
     expect_perr = parity_error(entry);
+    expect_match = entry_hits(with_parity(entry), key);
     if (entry_hits(entry, key) !== expect_hit) begin
       failed++;
       $display("FAIL %s: the model disagrees with the expected hit", name);
     end
-    if (hit !== expect_hit || perr !== expect_perr || id !== entry[15:0]) begin
+    if (match !== expect_match || perr !== expect_perr || (match && !perr) !== expect_hit) begin
       failed++;
-      $display("FAIL %s: entry %h key %h hit %b/%b perr %b/%b", name, entry, key, hit, expect_hit, perr, expect_perr);
+      $display("FAIL %s: entry %h key %h match %b/%b perr %b/%b hit %b", name, entry, key, match, expect_match, perr, expect_perr, expect_hit);
     end else begin
       passed++;
     end
     if (expect_hit) begin
       hits_seen++;
+    end
+    if (expect_match && expect_perr) begin
+      masked_seen++;
     end
   endtask
 
@@ -152,7 +158,11 @@ module cls_lane_tb;
     exact_fields();
     parity_cases();
     random_cases(20000);
-    $display("hits checked: %0d", hits_seen);
+    if (masked_seen < 16) begin
+      failed++;
+      $display("FAIL only %0d matching entries with a parity error", masked_seen);
+    end
+    $display("hits checked: %0d, matches with a parity error: %0d", hits_seen, masked_seen);
     $display("lane: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "cls_lane bench failed");
