@@ -133,13 +133,13 @@ edges count from the edge that accepts the item.
      - Bucket macros sample the row address, key fields copied into every channel
      - ``u_ram0``, ``u_ram1``, ``g_chan[c].u_channel``
    * - 13
-     - Lane hit, ID and parity error, with the channel's first hit
+     - Lane match, parity error and ID of each lane
      - ``g_chan[c].u_channel``
    * - 14
-     - Channel results registered at the encoder
-     - ``u_encoder``
+     - The channel's first hit, its ID and the channel's parity error
+     - ``g_chan[c].u_channel``
    * - 15
-     - First hit of the ``LANES/4`` channels
+     - First hit of the ``LANES/4`` channels, registered at the spine
      - ``u_encoder``
    * - 16
      - First row with a hit
@@ -171,8 +171,9 @@ four and a pick of the first group that has a hit.
 A flat encoder would bring every lane's hit, parity error and 16-bit ID to the spine, 18 wires a
 lane and 864 for 48 lanes. In the decomposed form each channel sends its hit, its parity error, the
 ID of its first hit and that hit's two-bit position, 20 wires a channel and 240 for 12 channels
-(derived). The channel's pick runs in the same cycle as the lane compare, and the long wire to the
-spine has a cycle of its own (edge 14).
+(derived). The lane compare has the cycle after the macro read to itself (edge 13), because the
+parity tree alone takes about 250 ps of it. The channel's pick follows at edge 14, and the long wire
+to the spine shares edge 15 with the pick of the first channel.
 
 Table operations
 ----------------
@@ -511,8 +512,10 @@ Timing budget
 Bucket read
 ~~~~~~~~~~~
 
-The tightest path runs from a bucket macro's clock through ``rd_out``, the lane compare and the
-channel's four-lane pick to the channel result register (edge 12 to 13).
+The tightest path runs from a bucket macro's clock through ``rd_out`` and the lane compare to the
+lane registers (edge 12 to 13). The four-lane pick was first planned in the same cycle, and the
+first placement missed it by 63 ps (parity tree of four XOR2 levels, then the pick), so the pick
+moved to edge 14 and the channel registers no longer pass through a register stage at the spine.
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +574,8 @@ wire fit the cycle.
    * - Issuer to the channels
      - 11
      - up to 310 um
-   * - Channels to the encoder
-     - 14
+   * - Channels to the encoder, with the pick of the first channel
+     - 15
      - up to 310 um
    * - Combiner to the result FIFO
      - 17
