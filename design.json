@@ -53,7 +53,18 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "classifier_smoke_tb",
+    "files": [
+      "tests/smoke/classifier_smoke_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/classifier_model.py",
   "macros": [
