@@ -4,5 +4,8 @@ synthesize = SYNTH_NETLIST=$(SYNTH_NETLIST) RTL_FILES="$(RTL_FILES)" FUNC_SDC=$(
 
 # layout: laypnr runs one OpenROAD script of flow/ a stage
 # $(1) script, $(2) database read, $(3) database written, without extension
-layout = STAGE_IN=$(2) STAGE_OUT=$(3) SYNTH_NETLIST=$(SYNTH_NETLIST) THREADS=$(THREADS) \
+layout = STAGE_IN=$(2) STAGE_OUT=$(3) SYNTH_NETLIST=$(SYNTH_NETLIST) THREADS=$(THREADS) FLOW_HOOKS=tools/hooks \
 	laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(3).log 2>&1
+
+# the layout tool's own steps, sourced by the stages after placement
+layout_hooks := $(wildcard tools/hooks/*.tcl)
