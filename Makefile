@@ -89,3 +89,74 @@ check-floorplan-bad: $(PLACE_DIR)/$(DESIGN).odb
 	  grep -qxF "$$line" $(CHECK_DIR)/flipped_macro.log || { echo "check-floorplan-bad: missing: $$line"; exit 1; }; \
 	done < $(BAD_FLOORPLAN)/expected.txt
 	@echo "check-floorplan-bad: failed as expected"
+
+# clock trees, routing and the final database
+CTS_DIR := $(FLOW_DIR)/cts
+ROUTE_DIR := $(FLOW_DIR)/route
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+ROUTE_COMMON := flow/stage.tcl flow/reports.tcl flow/rules.tcl $(LAYOUT_COMMON) $(layout_hooks)
+
+.PHONY: cts global-route route final gds pictures
+
+cts: $(CTS_DIR)/$(DESIGN).odb
+
+$(eval $(call content_stamp,$(CTS_DIR)/$(DESIGN).sha256,$(PLACE_DIR)/$(DESIGN).odb flow/cts.tcl $(ROUTE_COMMON)))
+$(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/$(DESIGN).sha256
+	$(call layout,flow/cts.tcl,$(PLACE_DIR)/$(DESIGN).odb,$(basename $@))
+
+global-route: $(ROUTE_DIR)/1_global.odb
+
+$(eval $(call content_stamp,$(ROUTE_DIR)/1_global.sha256,$(CTS_DIR)/$(DESIGN).odb flow/global_route.tcl $(ROUTE_COMMON)))
+$(ROUTE_DIR)/1_global.odb: $(ROUTE_DIR)/1_global.sha256
+	$(call layout,flow/global_route.tcl,$(CTS_DIR)/$(DESIGN).odb,$(basename $@))
+
+route: $(ROUTE_DIR)/$(DESIGN).odb
+
+$(eval $(call content_stamp,$(ROUTE_DIR)/$(DESIGN).sha256,$(ROUTE_DIR)/1_global.odb flow/detailed_route.tcl $(ROUTE_COMMON)))
+$(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/$(DESIGN).sha256
+	$(call layout,flow/detailed_route.tcl,$(ROUTE_DIR)/1_global.odb,$(basename $@))
+
+# final: the database, DEF and netlist, and the timing of each mode on extracted wires
+final: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/func_slack.rpt $(FINAL_DIR)/shift_slack.rpt
+
+$(eval $(call content_stamp,$(FINAL_DIR)/$(DESIGN).sha256,$(ROUTE_DIR)/$(DESIGN).odb flow/final.tcl $(ROUTE_COMMON)))
+$(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/$(DESIGN).sha256
+	$(call layout,flow/final.tcl,$(ROUTE_DIR)/$(DESIGN).odb,$(basename $@))
+
+$(eval $(call content_stamp,$(FINAL_DIR)/func.sha256,$(FINAL_DIR)/$(DESIGN).odb flow/report_timing.tcl $(ROUTE_COMMON)))
+$(FINAL_DIR)/func_slack.rpt: $(FINAL_DIR)/func.sha256
+	MODE_SDC=$(FUNC_SDC) $(call layout,flow/report_timing.tcl,$(FINAL_DIR)/$(DESIGN).odb,$(FINAL_DIR)/func)
+
+$(eval $(call content_stamp,$(FINAL_DIR)/shift.sha256,$(FINAL_DIR)/$(DESIGN).odb flow/report_timing.tcl $(SHIFT_SDC) $(ROUTE_COMMON)))
+$(FINAL_DIR)/shift_slack.rpt: $(FINAL_DIR)/shift.sha256
+	MODE_SDC=$(SHIFT_SDC) $(call layout,flow/report_timing.tcl,$(FINAL_DIR)/$(DESIGN).odb,$(FINAL_DIR)/shift)
+
+# GDS: the DEF with the drawn cells of the kit, streamed by the kit's layer map; the SRAMs have no drawn view
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+KIT_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DIR)/$(DESIGN).odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" \
+	  -rd cells="$(KIT_GDS)" -rd empty='fakeram.*' -rd def_file=$(FINAL_DEF) -rd top=$(DESIGN) -rd out=$@ \
+	  > $(FINAL_DIR)/gds.log 2>&1 || { grep '^merge_gds' $(FINAL_DIR)/gds.log; exit 1; }
+	@grep '^merge_gds' $(FINAL_DIR)/gds.log
+
+# pictures of the placed and the routed design
+pictures: $(FINAL_DIR)/placed.png $(FINAL_DIR)/routed.png
+
+$(FINAL_DIR)/placed.png: $(PLACE_DIR)/$(DESIGN).odb scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PICTURE=$@ openroad -exit -no_init -no_splash \
+	  scripts/layout_picture.tcl > $(basename $@).log 2>&1
+
+$(FINAL_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PICTURE=$@ openroad -exit -no_init -no_splash \
+	  scripts/layout_picture.tcl > $(basename $@).log 2>&1
+

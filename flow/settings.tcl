@@ -73,3 +73,28 @@ set place_density 0.60
 set utilization_below 0.03
 set utilization_above 0.08
 set max_facing_channel 20.0
+
+# clock tree: the skew limit of the tree builder holds a reserve for routing; the leaves are priced as M4
+# and M5 wire, the trunks by their own layers
+set clock_ports {core_clk bus_clk apb_pclk}
+set cts_max_skew 50
+set cts_leaf_layers {M4 M5}
+
+# timing repair after the tree
+set hold_margin 15
+
+# global route: capacity kept back on every signal layer for the detailed router
+set route_layer_adjustment 0.25
+
+# detailed route: fill and decap go in ahead of the router, which then keeps clear of the decaps' M1; each
+# gap takes the implant of its neighbours
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${size}_ASAP7_75t_$flavour
+  }
+}
+
+# rule check on the routed database: trunk wire below the trunk layers counts as pin access within this
+# distance of one of the net's own pins
+set pin_access_reach 0.5
