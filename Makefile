@@ -98,7 +98,7 @@ FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 ROUTE_COMMON := flow/stage.tcl flow/reports.tcl flow/rules.tcl $(LAYOUT_COMMON) $(layout_hooks)
 
-.PHONY: cts global-route route final gds pictures
+.PHONY: cts global-route route final gds pictures check-rules check-rules-bad
 
 cts: $(CTS_DIR)/$(DESIGN).odb
 
@@ -160,3 +160,22 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/$(DESIGN).odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PICTURE=$@ openroad -exit -no_init -no_splash \
 	  scripts/layout_picture.tcl > $(basename $@).log 2>&1
 
+# manufacturability rules held against the routed design, and the check seen to fail on a bad input
+BAD_RULES := tests/cases/rules
+
+check-rules: $(FINAL_DIR)/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)
+	DEF=$(FINAL_DEF) openroad -exit -no_init -no_splash scripts/check_rules.tcl > $(CHECK_DIR)/rules.log 2>&1 || \
+	  { grep '^check_rules' $(CHECK_DIR)/rules.log; exit 1; }
+	@grep '^check_rules' $(CHECK_DIR)/rules.log
+
+check-rules-bad: $(FINAL_DIR)/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)
+	awk -f $(BAD_RULES)/break_rules.awk $(FINAL_DEF) $(FINAL_DEF) > $(CHECK_DIR)/broken_rules.def
+	@if DEF=$(CHECK_DIR)/broken_rules.def openroad -exit -no_init -no_splash scripts/check_rules.tcl \
+	    > $(CHECK_DIR)/broken_rules.log 2>&1; then \
+	  echo "check-rules-bad: the check passed a wire on a reserved track, a low clock trunk and a crowded flop"; exit 1; fi
+	@while read -r line; do \
+	  grep -qxF "$$line" $(CHECK_DIR)/broken_rules.log || { echo "check-rules-bad: missing: $$line"; exit 1; }; \
+	done < $(BAD_RULES)/expected.txt
+	@echo "check-rules-bad: failed as expected"
