@@ -33,7 +33,8 @@ set_design_rules -same_polarity
 read_rtl -top classifier {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
-synthesize
+# the inner stages guide the equivalence checker and leave the netlist as it is
+synthesize -stages $report_dir/stages
 
 write_netlist $netlist
 report_design_area > $report_dir/area.rpt
