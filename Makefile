@@ -179,3 +179,5 @@ check-rules-bad: $(FINAL_DIR)/$(DESIGN).odb
 	  grep -qxF "$$line" $(CHECK_DIR)/broken_rules.log || { echo "check-rules-bad: missing: $$line"; exit 1; }; \
 	done < $(BAD_RULES)/expected.txt
 	@echo "check-rules-bad: failed as expected"
+
+include scripts/checks.mk

@@ -1,0 +1,1 @@
+/pslverr_reg <= 1'b0;/d
