@@ -10,6 +10,24 @@ set_routing_layers -signal $signal_layers
 restrict_clock_trunks
 pad_cells
 
+# inputs that still meet logic directly get a buffer of their own, kept through the repairs, which would
+# take it out again; the clocks get their trees, and scan_en is held constant in every mode
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} continue
+  if {$name in $clock_ports || $name eq "scan_en"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {$bare} {
+    insert_buffer -net $name -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+  }
+}
+set_dont_touch [get_cells port_buffer*]
+detailed_placement
+
 # clock trees
 set_wire_rc -clock -layers $cts_leaf_layers
 estimate_parasitics -placement
@@ -22,7 +40,11 @@ read_constraints
 estimate_parasitics -placement
 write_summary $report_dir/tree.rpt [concat [skew_lines] [slack_lines]]
 
-# repair
+# repair; the scan enable nets are constant under the constraints and would be passed by, so they are
+# freed for the slew repair alone
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+read_constraints
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

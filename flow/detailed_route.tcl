@@ -10,6 +10,7 @@ set report_dir [file dirname $::env(STAGE_OUT)]
 set_routing_layers -signal $signal_layers
 restrict_clock_trunks
 run_hook clock_trunks
+pad_cells
 
 filler_placement $filler_cells
 global_connect
@@ -18,6 +19,7 @@ check_placement -verbose
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $report_dir/route_drc.rpt -verbose 1
+run_hook routed_repair
 
 save_stage $::env(STAGE_OUT)
 puts [stage_usage]

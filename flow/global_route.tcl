@@ -17,8 +17,12 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_summary $report_dir/global_unrepaired.rpt [concat [slack_lines] [skew_lines]]
 
-# repair on the global routes, then reroute the nets that it touched
+# repair on the global routes, the scan enable freed for the slew repair as after the tree, then reroute
+# the nets that it touched
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+read_constraints
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -80,7 +80,10 @@ set clock_ports {core_clk bus_clk apb_pclk}
 set cts_max_skew 50
 set cts_leaf_layers {M4 M5}
 
-# timing repair after the tree
+# repair after the tree and on the global routes; the slew margin covers the step from estimated to
+# extracted wire on the scan enable nets
+set port_buffer BUFx4_ASAP7_75t_R
+set slew_margin 20
 set hold_margin 15
 
 # global route: capacity kept back on every signal layer for the detailed router
@@ -94,6 +97,9 @@ foreach flavour {R L SL} {
     lappend filler_cells ${size}_ASAP7_75t_$flavour
   }
 }
+
+# repair after detailed routing, on extracted wires
+set routed_hold_margin 5
 
 # rule check on the routed database: trunk wire below the trunk layers counts as pin access within this
 # distance of one of the net's own pins
