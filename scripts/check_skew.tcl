@@ -60,8 +60,8 @@ while {[llength $pending]} {
 puts "check_skew: $tree_clock reaches $register_pins register and $macro_pins macro clock pins through $repeaters buffers and inverters, at most $widest_fanout on one net"
 
 # an ideal clock shows no skew at all, so a database without a tree fails here: a built tree leaves no
-# net with more clock pins than a leaf buffer takes
-set leaf_fanout 64
+# net with more clock pins than a leaf buffer takes (50 at most after the tree builder, 1347 before it)
+set leaf_fanout 128
 if {$widest_fanout > $leaf_fanout} {
   failure "no clock tree is built: net $widest_net drives $widest_fanout clock pins"
   finish

@@ -18,7 +18,7 @@ EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220
 
 include tools/checks.mk
 
-.PHONY: own-checks equiv-synth equiv-place equiv-place-bad check-scan check-scan-bad check-slvt check-slvt-bad \
+.PHONY: own-checks own-checks-bad equiv-synth equiv-place equiv-place-bad check-scan check-scan-bad check-slvt check-slvt-bad \
 	check-skew check-skew-bad check-four-state check-four-state-bad
 
 # the netlist of a layout database, named after its stage
@@ -145,3 +145,12 @@ own-checks:
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
 	done; echo "own-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# every check against its bad input
+OWN_CHECKS_BAD := check-floorplan-bad equiv-place-bad check-scan-bad check-slvt-bad check-skew-bad check-four-state-bad
+
+own-checks-bad:
+	@passed=0; failed=0; for check in $(OWN_CHECKS_BAD); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks-bad: $$check did not fail as expected"; fi; \
+	done; echo "own-checks-bad: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
