@@ -181,3 +181,8 @@ check-rules-bad: $(FINAL_DIR)/$(DESIGN).odb
 	@echo "check-rules-bad: failed as expected"
 
 include scripts/checks.mk
+
+# continuous integration: every step of scripts/ci.sh, with a closing count
+.PHONY: ci
+ci:
+	scripts/ci.sh

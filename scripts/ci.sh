@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# runs every step even after a failure, so one landing shows all that is broken
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - started)) s, last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/  /'
+  fi
+}
+
+# a sign-off run with --only passes when its verdict is PARTIAL or OPEN
+signoff_partial() {
+  signoff run signoff/classifier.toml -j "$threads" "$@"
+}
+
+# reference model
+step model python3 -m pytest -q tests/model
+
+# testbench, coverage and mutants on the RTL
+step function signoff_partial --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# layout at full size through detailed routing, and the final database
+step flow make THREADS="$threads" final gds
+
+# placed design against the floorplan and scan targets, and constraints before routing
+step floorplan make THREADS="$threads" check-floorplan check-floorplan-bad
+step early signoff_partial --early build/flow/place/classifier.def --out build/signoff/ci_early
+
+# routed design: manufacturability rules, equivalence to the RTL, own checks
+step rules make THREADS="$threads" check-rules check-rules-bad
+step equivalence make THREADS="$threads" equiv-place CHECK_DATABASE=build/flow/final/classifier.odb
+step own_checks make THREADS="$threads" own-checks CHECK_DATABASE=build/flow/final/classifier.odb
+
+# router violations and slack of the routed design, with the pending list
+step routed signoff_partial --only routing,slack,structure --out build/signoff/ci_routed
+
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
