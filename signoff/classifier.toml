@@ -2,10 +2,13 @@ include = "signoff/classifier.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/classifier.v"
-def = "build/flow/final/classifier.def"
-gds = "build/flow/final/classifier.gds"
+synth = "$flow/synth/classifier.v"
+def = "$flow/final/classifier.def"
+gds = "$flow/final/classifier.gds"
 
 [[mode]]
 name = "func"
