@@ -54,15 +54,31 @@
     }
   ],
   "bench": {
-    "top": "classifier_smoke_tb",
+    "top": "classifier_tb",
     "files": [
-      "tests/smoke/classifier_smoke_tb.sv"
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram7_256x256.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/classifier_tb_pkg.sv",
+      "tb/classifier_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 10,
+    "seconds": 12,
     "plusargs": [
-      "+test=smoke"
+      "+test=tables",
+      "+test=lookup",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=saturate",
+      "+test=workload",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=sweep_apb",
+      "+test=sweep_core",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/interface.rst",
