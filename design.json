@@ -65,8 +65,10 @@
     "inc": [
       "tb"
     ],
-    "data": [],
-    "seconds": 12,
+    "data": [
+      "tests/cases/lookup"
+    ],
+    "seconds": 15,
     "plusargs": [
       "+test=tables",
       "+test=lookup",
@@ -78,7 +80,8 @@
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=sweep_apb",
       "+test=sweep_core",
-      "+test=random +seed=5"
+      "+test=random +seed=5",
+      "+test=vectors"
     ]
   },
   "spec": "doc/interface.rst",
