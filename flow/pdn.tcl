@@ -38,8 +38,10 @@ set m9_spacing [strap_spacing M9 $m9_strap_width $reserved_period]
 define_pdn_grid -name core -voltage_domains Core -pins $top_supply_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+# the first M5 pair stands one pitch in from the west edge, so that the via stacks' M4 pads leave the edge
+# pins' M4 access free (the router marked corner and end-of-line spacing there with the pair at the edge)
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_spacing -pitch $m5_strap_pitch \
-  -offset $m5_offset
+  -offset [expr {$m5_offset + $m5_strap_pitch}]
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_spacing -pitch $m8_strap_pitch \
   -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_spacing -pitch $m9_strap_pitch \
@@ -67,6 +69,30 @@ define_pdn_grid -name macros -macro -cells [list $trie_macro $bucket_macro] -vol
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# pdngen carries the top straps 9 nm past the die edge, which the router marks: end them on the edge (the
+# lower straps overshoot too, but their via stacks at the edge then leave M3 slivers, so they stay)
+set die [$block getDieArea]
+set clipped 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $top_supply_layer} {
+        continue
+      }
+      set x1 [expr {max([$box xMin], [$die xMin])}]
+      set y1 [expr {max([$box yMin], [$die yMin])}]
+      set x2 [expr {min([$box xMax], [$die xMax])}]
+      set y2 [expr {min([$box yMax], [$die yMax])}]
+      if {$x1 != [$box xMin] || $y1 != [$box yMin] || $x2 != [$box xMax] || $y2 != [$box yMax]} {
+        odb::dbSBox_create $swire [$box getTechLayer] $x1 $y1 $x2 $y2 [$box getWireShapeType] [$box getDirection]
+        odb::dbSBox_destroy $box
+        incr clipped
+      }
+    }
+  }
+}
+puts "pdn: $clipped top straps ended on the die edge"
 
 # the M8 straps also end in pins on the die edge; block supply pins stay on the top supply layer alone
 foreach net_name {VDD VSS} {
