@@ -61,3 +61,24 @@ set_max_delay [expr {$budget + 500}] -ignore_clock_latency -from [get_ports core
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay [expr {$budget + 500}] -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
+
+# the clock-domain crossings are the same in both modes: request, command tag, acknowledge, tag echo, busy and
+# core reset level each pass a two-flop synchroniser, and the table, index, write flag, staged entry and read
+# data are held steady by that handshake from before the request until after the acknowledge (see the
+# functional constraints); hold between unrelated clocks means nothing, and the bound is one shift period
+set apb_registers [all_registers -clock apb_pclk]
+set core_registers [all_registers -clock core_clk]
+set core_first_stages [get_cells u_ops.*_sync.stage1*]
+set apb_first_stages [get_cells u_apb.*_sync.stage1*]
+set_max_delay $period(core_clk) -ignore_clock_latency -from $apb_registers -to $core_first_stages
+set_false_path -hold -from $apb_registers -to $core_first_stages
+set_max_delay $period(core_clk) -ignore_clock_latency -from $core_registers -to $apb_first_stages
+set_false_path -hold -from $core_registers -to $apb_first_stages
+set command_fields [get_cells {u_apb.cmd_write* u_apb.target_table* u_apb.target_index* u_apb.entry*}]
+set command_captures [get_cells {u_ops.op_write* u_ops.op_table* u_ops.op_index* u_ops.op_entry*}]
+set_max_delay $period(core_clk) -ignore_clock_latency -from $command_fields -to $command_captures
+set_false_path -hold -from $command_fields -to $command_captures
+set read_data [get_cells u_ops.cmd_read_data*]
+set read_captures [get_cells u_apb.read_data*]
+set_max_delay $period(core_clk) -ignore_clock_latency -from $read_data -to $read_captures
+set_false_path -hold -from $read_data -to $read_captures
