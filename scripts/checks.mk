@@ -19,7 +19,7 @@ EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220
 include tools/checks.mk
 
 .PHONY: own-checks own-checks-bad equiv-synth equiv-place equiv-place-bad check-scan check-scan-bad check-slvt check-slvt-bad \
-	check-skew check-skew-bad check-four-state check-four-state-bad
+	check-skew check-skew-bad check-four-state check-four-state-bad check-route-markers check-route-markers-bad
 
 # the netlist of a layout database, named after its stage
 $(CHECKS_DIR)/%/$(DESIGN).v: $(FLOW_DIR)/%/$(DESIGN).odb scripts/write_netlist.tcl
@@ -137,8 +137,28 @@ check-four-state-bad:
 	  { tail -5 $(CHECKS_DIR)/four_state_bad/make.log; echo "check-four-state-bad: failed for another reason"; exit 1; }
 	@echo "check-four-state-bad: failed as expected"
 
+# markers that detailed routing left in the routed database
+ROUTE_DATABASE ?= $(ROUTE_DIR)/$(DESIGN).odb
+MARKERS_DIR := $(CHECKS_DIR)/route_markers
+
+check-route-markers: $(ROUTE_DATABASE)
+	@mkdir -p $(MARKERS_DIR)
+	@$(call read_database,scripts/check_route_markers.tcl,$<,$(MARKERS_DIR)/markers.log); \
+	  grep '^check_route_markers' $(MARKERS_DIR)/markers.log || tail -5 $(MARKERS_DIR)/markers.log; \
+	  grep -qx 'check_route_markers: PASS no router markers' $(MARKERS_DIR)/markers.log
+
+check-route-markers-bad: $(ROUTE_DATABASE)
+	@mkdir -p $(MARKERS_DIR)
+	BAD_DATABASE=$(MARKERS_DIR)/one_marker.odb $(call read_database,tests/cases/route/add_marker.tcl,$<,$(MARKERS_DIR)/add_marker.log)
+	@if $(call read_database,scripts/check_route_markers.tcl,$(MARKERS_DIR)/one_marker.odb,$(MARKERS_DIR)/one_marker.log) && \
+	    grep -q 'PASS' $(MARKERS_DIR)/one_marker.log; then \
+	  echo "check-route-markers-bad: the check passed a database with a spacing marker"; exit 1; fi
+	@grep -q '^check_route_markers: Metal Spacing: 1 ' $(MARKERS_DIR)/one_marker.log || \
+	  { tail -5 $(MARKERS_DIR)/one_marker.log; echo "check-route-markers-bad: failed for another reason"; exit 1; }
+	@echo "check-route-markers-bad: failed as expected"
+
 # every own check of the layout and the RTL, the floorplan check with its utilization among them
-OWN_CHECKS := check-floorplan check-scan check-slvt check-skew check-four-state
+OWN_CHECKS := check-floorplan check-route-markers check-scan check-slvt check-skew check-four-state
 
 own-checks:
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -147,7 +167,7 @@ own-checks:
 	done; echo "own-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # every check against its bad input
-OWN_CHECKS_BAD := check-floorplan-bad equiv-place-bad check-scan-bad check-slvt-bad check-skew-bad check-four-state-bad
+OWN_CHECKS_BAD := check-floorplan-bad check-route-markers-bad equiv-place-bad check-scan-bad check-slvt-bad check-skew-bad check-four-state-bad
 
 own-checks-bad:
 	@passed=0; failed=0; for check in $(OWN_CHECKS_BAD); do \
