@@ -48,8 +48,9 @@ step rules make THREADS="$threads" check-rules check-rules-bad
 step equivalence make THREADS="$threads" equiv-place CHECK_DATABASE=build/flow/final/classifier.odb
 step own_checks make THREADS="$threads" own-checks CHECK_DATABASE=build/flow/final/classifier.odb
 
-# router violations and slack of the routed design, with the pending list
-step routed signoff_partial --only routing,slack,structure --out build/signoff/ci_routed
+# slack and structure of the routed design, with the pending list; the router's own markers are judged by
+# own_checks, since the whole rule check of the routed design takes over a quarter of an hour
+step routed signoff_partial --only slack,structure --out build/signoff/ci_routed
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
