@@ -174,3 +174,10 @@ own-checks-bad:
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "own-checks-bad: $$check did not fail as expected"; fi; \
 	done; echo "own-checks-bad: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# cell density in 20 um bins of the placed design, for the record (no bar)
+.PHONY: density-report
+density-report: $(PLACE_DIR)/$(DESIGN).odb
+	@mkdir -p $(CHECKS_DIR)
+	@$(call read_database,scripts/density_report.tcl,$<,$(CHECKS_DIR)/density.log); \
+	  grep '^density_report' $(CHECKS_DIR)/density.log || { tail -5 $(CHECKS_DIR)/density.log; exit 1; }
