@@ -94,18 +94,34 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $clipped top straps ended on the die edge"
 
-# the M8 straps also end in pins on the die edge; block supply pins stay on the top supply layer alone
+# block supply pins: every top strap over its whole length, so that the chip's grid can land anywhere on
+# it (pdngen's own pins end on the lower straps at the die edge, which the chip cannot reach)
 foreach net_name {VDD VSS} {
-  foreach bterm [[$block findNet $net_name] getBTerms] {
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        if {[[$box getTechLayer] getName] ne $top_supply_layer} {
-          odb::dbBPin_destroy $pin
-          break
-        }
+  set net [$block findNet $net_name]
+  set bterm [lindex [$net getBTerms] 0]
+  if {$bterm eq ""} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set straps 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $top_supply_layer} {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $pin setPlacementStatus FIRM
+        incr straps
       }
     }
   }
+  if {$straps == 0} {
+    error "pdn: $net_name has no strap on $top_supply_layer for its pins"
+  }
+  puts "pdn: $net_name pins on $straps $top_supply_layer straps"
 }
 
 save_stage $::env(STAGE_OUT)
