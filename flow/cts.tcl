@@ -10,12 +10,12 @@ set_routing_layers -signal $signal_layers
 restrict_clock_trunks
 pad_cells
 
-# inputs that still meet logic directly get a buffer of their own, kept through the repairs, which would
+# ports that still meet logic directly get a buffer of their own, kept through the repairs, which would
 # take it out again; the clocks get their trees, and scan_en is held constant in every mode
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} continue
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$net isSpecial]} continue
   if {$name in $clock_ports || $name eq "scan_en"} continue
   set bare 0
   foreach iterm [$net getITerms] {
