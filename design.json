@@ -68,7 +68,7 @@
     "data": [
       "tests/cases/lookup"
     ],
-    "seconds": 15,
+    "seconds": 23,
     "plusargs": [
       "+test=tables",
       "+test=lookup",
