@@ -67,7 +67,8 @@ and stays open until that run exists.
      - Serious
      - Channels of (H - 252)/2, at least 30 um, and a full-height spine at the centre of the
        bucket field
-     - first placement
+     - first placement; closed by the first full pass, in which global routing left no gcell edge
+       short of tracks and detailed routing no marker
    * - 9
      - Four-row keys need 1440 of the 1449.3 million slots a second, and APB writes at their fastest
        (16.7 million slots) cut the key rate to 358.2 million
@@ -79,7 +80,8 @@ and stays open until that run exists.
        520 um away
      - Serious
      - ``scan_en`` held at 0 by case analysis in ``func``, scan ports timed in ``shift``
-     - first routed sign-off run, both modes
+     - closed by the first full pass: slack passes in both modes at all three corners, and no
+       pin of the ``scan_en`` tree is over the 320 ps slew limit
    * - 11
      - Hold cells on every write-data pin (about 17,200) and counted tap cells raised the estimate to
        87,000, and the sizing rule would have moved ``LANES`` to a value the grid could not hold
@@ -93,7 +95,8 @@ and stays open until that run exists.
      - Serious
      - A copy of the entry in every channel and trie level, loaded while the command waits to
        enter
-     - first placement
+     - first placement; closed by the first full pass, in which every core_clk path, the entry
+       copies among them, meets setup at the slow corner with extracted parasitics
    * - 13
      - A leaf {row 252, count 6} read rows 0 and 1 of another bucket, and a count above 8 had no
        defined outcome
@@ -112,12 +115,14 @@ and stays open until that run exists.
      - Minor
      - One cycle per long wire, with the result credit registered at the east edge and again on
        arrival at the admission logic
-     - first placement
+     - first placement; closed by the first full pass, in which every core_clk path, these wires
+       among them, meets setup at the slow corner with extracted parasitics
    * - 16
      - A bucket channel reached 60% density with write-data hold cells
      - Minor
      - As 11, about 46% (estimate)
-     - first placement, density map
+     - closed by the first full pass: the densest 20 um bin of the placed release build holds
+       47.3% cells (``make density-report``)
    * - A
      - After an APB reset the one-bit tag restarts at a fixed value, so a new command could carry the
        tag of the old command still in the core and take its acknowledge
@@ -130,7 +135,9 @@ and stays open until that run exists.
      - Serious
      - The rails are fed from M5 straps in the cell areas too, stacks from M5 to M8 stand only
        between reserved tracks, and supply shapes are part of the reserved-track check
-     - first routed sign-off run
+     - closed by the first full pass: the routed-database rule check, supply shapes included,
+       finds no shape on a reserved track, and the sign-off DRC deck finds no marker outside the
+       rules that stock blocks break
    * - C
      - A saturated key stream takes every issue credit as it returns, so a command waiting for
        free credits could wait without bound
