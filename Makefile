@@ -190,12 +190,13 @@ ci:
 # the level from its sources to GDS, then the whole sign-off run and the own checks of the routed design;
 # every part runs, and any failure fails the target
 SIGNOFF_DIR ?= build/signoff/classifier
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) final gds
 	@status=0; \
-	signoff run signoff/classifier.toml -j $(THREADS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/classifier.toml -j $(THREADS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) check-rules || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) own-checks \
 	  CHECK_DATABASE=$(FINAL_DIR)/$(DESIGN).odb || status=1; \
