@@ -34,6 +34,24 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew
 report_cts -out_file $report_dir/cts.rpt
 
+# a root buffer beside its port lands in the edge row, where the M6 tracks within reach of its output
+# run along the die edge and the router jogs on M5 to the next free one, below the trunk layers: each
+# root buffer keeps a few rows from the edge, and its port net climbs to M6 at the pin instead
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set edge_keep [expr {round($clock_root_edge_keep * [$block getDbUnitsPerMicron])}]
+foreach port $clock_ports {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$die xMin] + $edge_keep), [$die xMax] - $edge_keep - [$master getWidth])}]
+    set y [expr {min(max($y, [$die yMin] + $edge_keep), [$die yMax] - $edge_keep - [$master getHeight])}]
+    $inst setLocation $x $y
+  }
+}
+detailed_placement
+
 # port budgets move to the mean register arrival once the tree stands
 set ::clock_tree_built 1
 read_constraints

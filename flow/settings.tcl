@@ -79,6 +79,7 @@ set max_facing_channel 20.0
 set clock_ports {core_clk bus_clk apb_pclk}
 set cts_max_skew 50
 set cts_leaf_layers {M4 M5}
+set clock_root_edge_keep 1.08
 
 # repair after the tree and on the global routes; the slew margin covers the step from estimated to
 # extracted wire on the scan enable nets
