@@ -12,6 +12,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+
+# legalisation moves some cells by tens of microns out of the crowded channel rows, which undoes part of
+# the repair: repair once more on the legal placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
