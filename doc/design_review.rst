@@ -121,8 +121,8 @@ and stays open until that run exists.
      - A bucket channel reached 60% density with write-data hold cells
      - Minor
      - As 11, about 46% (estimate)
-     - closed by the first full pass: the densest 20 um bin of the placed release build holds
-       47.3% cells (``make density-report``)
+     - closed by the first full pass: its densest 20 um bin of placed cells is at 47.7%
+       (``make density-report``)
    * - A
      - After an APB reset the one-bit tag restarts at a fixed value, so a new command could carry the
        tag of the old command still in the core and take its acknowledge

@@ -60,7 +60,7 @@ Runs
      - 0
      - 0
      - 71,881
-   * - first full pass, clean checkout of commit f91e2d5 (RTL of commit d9e72a6)
+   * - clean checkout of commit f91e2d5, ``make signoff``
      - sign-off
      - +34.3
      - 0
@@ -68,6 +68,14 @@ Runs
      - 0
      - 0
      - 71,767
+   * - first full pass, clean checkout of commit df7cb27 (RTL of commit d9e72a6)
+     - sign-off
+     - +34.4
+     - 0
+     - +5.6 func, +5.6 shift
+     - 0
+     - 0
+     - 71,336
 
 First placement
 ---------------
@@ -132,10 +140,27 @@ With supply pins on the M9 straps and the port buffer on ``apb_pready``, every c
 still failed, because the bench had meanwhile been given the tests that catch 29 of 30 mutants, and
 the pending row for mutants was left in place with nothing failing under it. The row was removed.
 
+Clean-checkout run after the root buffer fix
+--------------------------------------------
+
+``make signoff`` on a clean checkout of commit f91e2d5 gave SIGNOFF PASS and passed every own check,
+with +34.3 ps of setup and +12.6 ps of hold. Its placed core_clk WNS was -69.4 ps (10% of the period,
+5% asked at placement). The placement log showed the cause: the repair ended at -2.9 ps, and
+legalisation then moved cells by up to 85 um out of the crowded channel rows.
+
+.. code-block:: text
+
+   final |    1187 |   25151 |      787 |      0 |    16 |    -0.0% |   -2.876 |       -2.9 |      1 | key_ready
+   max displacement           85.2 u
+   core_clk   wns    -69.4 ps  tns     -251.8 ps
+
+Placement now repairs setup once more on the legal placement and legalises again. Placed core_clk WNS
+went to -18.4 ps (2.7% of the period), and the routed setup slack stayed the same.
+
 First full pass
 ---------------
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit f91e2d5, at 8 threads, built the
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit df7cb27, at 8 threads, built the
 level to GDS, gave SIGNOFF PASS and passed every own check. The sign-off command wrote its main
 figures to runs/signoff.csv. Timing is read with extracted parasitics, 5% OCV and the SRAMs' typical
 views derated by 10%.
@@ -149,28 +174,28 @@ views derated by 10%.
      - Hold (ps)
    * - func
      - SS
-     - +34.3
-     - +33.1
+     - +34.4
+     - +24.6
    * - func
      - TT
-     - +105.3
-     - +21.1
+     - +134.6
+     - +13.3
    * - func
      - FF
-     - +143.3
-     - +12.6
+     - +165.9
+     - +5.6
    * - shift
      - SS
-     - +4547.8
-     - +33.1
+     - +4578.3
+     - +24.6
    * - shift
      - TT
-     - +4691.1
-     - +21.1
+     - +4780.8
+     - +13.3
    * - shift
      - FF
-     - +4768.6
-     - +12.6
+     - +4836.1
+     - +5.6
 
 .. code-block:: text
 
@@ -178,31 +203,33 @@ views derated by 10%.
    PASS  drc          3 of 3 items passed
            note: the deck ran on 330 of the die's 1650 windows; --seed draws others
    PASS  lvs          7 of 7 items passed
-   drop/VDD pass 1.0161 % (at most 2), 7.11 mV at u_trie4.g_bank[2].u_ram.u_macro (94.382, 286.224)
-   drop/VSS pass 1.0756 % (at most 2), 7.53 mV at u_trie1.g_bank[1].u_ram.u_macro (34.226, 41.904)
-   total pass 354.9 mW on the run test=workload, mode func, corner TT
+   drop/VDD 1.0159 % (at most 2), 7.11 mV at u_trie4.g_bank[2].u_ram.u_macro (94.382, 286.224)
+   drop/VSS 1.0757 % (at most 2), 7.53 mV at u_trie1.g_bank[1].u_ram.u_macro (34.226, 41.904)
+   total 353.8 mW on the run test=workload, mode func, corner TT
    check_rules: PASS
-   check_skew: slow core_clk skew 32.8 ps, limit 60 ps
-   check_skew: fast core_clk skew 32.6 ps, limit 60 ps
-   check_slvt: 10278 of 71767 standard cells are SLVT, 14.32%, limit 35%
+   check_skew: slow core_clk skew 36.2 ps, limit 60 ps
+   check_skew: fast core_clk skew 26.8 ps, limit 60 ps
+   check_slvt: 8784 of 71336 standard cells are SLVT, 12.31%, limit 35%
    scan_shift: PASS
 
-Lock was not applicable in the clean checkout, which has no locked copy beside it to compare with, and
-the working checkout's own runs passed it. Of the 354.9 mW, 329.4 mW is the SRAMs' (their Liberty
-power and the specification's per-macro figures), and 5.3 mW is leakage. The drop is read with ideal
-supplies on all 24 M9 pin shapes of each net, so the chip's own grid must stay within the remaining
-1%. The DRC deck ran on a sample of the windows, as the sign-off command draws them, and not on the
-whole die; 178,876 markers in the 15 rules that stock blocks also break were not judged. The bench
-caught 29 of 30 mutants over all modules and 19 of 20 in control logic, and covered 100% of lines and
-branches. The two survivors change nothing at the ports: a level-2 row number in a walk that reads no
-bucket (the macros are disabled in that slot), and a lost reset on the row combiner's done flag,
-which the second cycle of the minimum core reset clears anyway.
+Lock was not applicable in the clean checkout, which has no locked copy beside it to compare with; the
+working checkout's own runs passed it. Of the 353.8 mW, 329.4 mW is the SRAMs' (their Liberty power and
+the specification's per-macro figures), and 5.3 mW is leakage. The drop is read with ideal supplies on
+all 24 M9 pin shapes of each net, so the chip's own grid must stay within the remaining 1%. The DRC
+deck ran on a sample of the windows, as the sign-off command draws them, and not on the whole die;
+178,918 markers in the 15 rules that stock blocks also break were not judged. The bench caught 29 of
+30 mutants over all modules and 19 of 20 in control logic, and covered 100% of lines and branches. The
+two survivors change nothing at the ports: a level-2 row number in a walk that reads no bucket (the
+macros are disabled in that slot), and a lost reset on the row combiner's done flag, which the second
+cycle of the minimum core reset clears anyway.
 
-Placed core_clk WNS is -69.4 ps in this build (10% of the period, 5% asked at placement), since the
-moved M5 straps changed the placement. The tree and the repairs after it recover it, and the routed
-design meets the period. Global routing left no gcell edge short of tracks (190 edges over their
-adjusted capacity, all with free tracks), and detailed routing left no marker. The continuous
-integration steps, run on another clean checkout at 6 threads, passed all nine in 23 minutes.
+Hold at the fast corner is +5.6 ps, against +12.6 ps in the run before, since the tree of this
+placement has more levels (949 buffers and inverters against 797, latency 314 to 350 ps at the slow
+corner). That margin is thin: flat timing at the chip can read hold inside a block a few picoseconds
+worse. Placed core_clk WNS is -18.4 ps, global routing left no gcell edge short of tracks (187 edges
+over their adjusted capacity, all with free tracks), and detailed routing left no marker. The
+continuous integration steps, run on another clean checkout at 6 threads, passed all nine in 25
+minutes.
 
 RTL freeze
 ----------
