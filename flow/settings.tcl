@@ -99,8 +99,10 @@ foreach flavour {R L SL} {
   }
 }
 
-# repair after detailed routing, on extracted wires
-set routed_hold_margin 5
+# repair after detailed routing, on extracted wires; flat timing at the chip reads hold inside a block 4 to
+# 6 ps worse than the block alone, and routing takes up to 10 ps from the margin held at the global routes,
+# so the routed margin equals that of the earlier stages
+set routed_hold_margin 15
 
 # rule check on the routed database: trunk wire below the trunk layers counts as pin access within this
 # distance of one of the net's own pins
