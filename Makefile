@@ -133,6 +133,15 @@ $(eval $(call content_stamp,$(FINAL_DIR)/shift.sha256,$(FINAL_DIR)/$(DESIGN).odb
 $(FINAL_DIR)/shift_slack.rpt: $(FINAL_DIR)/shift.sha256
 	MODE_SDC=$(SHIFT_SDC) $(call layout,flow/report_timing.tcl,$(FINAL_DIR)/$(DESIGN).odb,$(FINAL_DIR)/shift)
 
+# worst endpoints of each mode with their clock arrivals, and the stages of the worst setup path, for the records
+.PHONY: timing-endpoints
+timing-endpoints: $(FINAL_DIR)/func_endpoints.rpt $(FINAL_DIR)/shift_endpoints.rpt
+
+$(FINAL_DIR)/%_endpoints.rpt: $(FINAL_DIR)/$(DESIGN).odb scripts/timing_endpoints.tcl constraints/classifier_%.sdc
+	@MODE_SDC=constraints/classifier_$*.sdc $(call read_database,scripts/timing_endpoints.tcl,$<,$(FINAL_DIR)/$*_endpoints.log); \
+	  status=$$?; sed -n '/^timing_endpoints: mode/,/^timing_endpoints: done/p' $(FINAL_DIR)/$*_endpoints.log > $@; \
+	  [ $$status -eq 0 ] && grep -q '^timing_endpoints: done' $@ || { rm -f $@; tail -5 $(FINAL_DIR)/$*_endpoints.log; exit 1; }
+
 # GDS: the DEF with the drawn cells of the kit, streamed by the kit's layer map; the SRAMs have no drawn view
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
