@@ -190,6 +190,7 @@ check-rules-bad: $(FINAL_DIR)/$(DESIGN).odb
 	@echo "check-rules-bad: failed as expected"
 
 include scripts/checks.mk
+include scripts/picture.mk
 
 # continuous integration: every step of scripts/ci.sh, with a closing count
 .PHONY: ci
