@@ -48,9 +48,12 @@ step rules make THREADS="$threads" check-rules check-rules-bad
 step equivalence make THREADS="$threads" equiv-place CHECK_DATABASE=build/flow/final/classifier.odb
 step own_checks make THREADS="$threads" own-checks CHECK_DATABASE=build/flow/final/classifier.odb
 
-# slack and structure of the routed design, with the pending list; the router's own markers are judged by
-# own_checks, since the whole rule check of the routed design takes over a quarter of an hour
-step routed signoff_partial --only slack,structure --out build/signoff/ci_routed
+# the routed design: slack, structure, constraints that reach every endpoint and match real paths, legal
+# macros and a connected grid. On 8 threads these took 5.5 minutes (slack 315 s, macros 165 s, grid 160 s),
+# and the routing check 16 minutes more, which would take the whole of CI past its 30-minute aim: unrouted
+# nets, opens and shorts are judged by the whole sign-off run of make signoff, and the router's own markers
+# by own_checks here
+step routed signoff_partial --only slack,structure,constrained,exceptions,macros,grid --out build/signoff/ci_routed
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
