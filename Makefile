@@ -191,20 +191,25 @@ check-rules-bad: $(FINAL_DIR)/$(DESIGN).odb
 
 include scripts/checks.mk
 include scripts/picture.mk
+include scripts/abstract.mk
 
 # continuous integration: every step of scripts/ci.sh, with a closing count
 .PHONY: ci
 ci:
 	scripts/ci.sh
 
-# the level from its sources to GDS, then the whole sign-off run and the own checks of the routed design;
+# hand-off views for chip integration, from the routed database
+.PHONY: views
+views: views-lef
+
+# the level from its sources to GDS and its views, then the whole sign-off run and the own checks of the routed design;
 # every part runs, and any failure fails the target
 SIGNOFF_DIR ?= build/signoff/classifier
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	$(MAKE) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) final gds
+	$(MAKE) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) final gds views
 	@status=0; \
 	signoff run signoff/classifier.toml -j $(THREADS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) check-rules || status=1; \

@@ -158,7 +158,7 @@ check-route-markers-bad: $(ROUTE_DATABASE)
 	@echo "check-route-markers-bad: failed as expected"
 
 # every own check of the layout and the RTL, the floorplan check with its utilization among them
-OWN_CHECKS := check-floorplan check-route-markers check-scan check-slvt check-skew check-four-state
+OWN_CHECKS := check-floorplan check-route-markers check-scan check-slvt check-skew check-four-state check-abstract
 
 own-checks:
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -167,7 +167,8 @@ own-checks:
 	done; echo "own-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # every check against its bad input
-OWN_CHECKS_BAD := check-floorplan-bad check-route-markers-bad equiv-place-bad check-scan-bad check-slvt-bad check-skew-bad check-four-state-bad
+OWN_CHECKS_BAD := check-floorplan-bad check-route-markers-bad equiv-place-bad check-scan-bad check-slvt-bad check-skew-bad check-four-state-bad \
+	check-abstract-bad
 
 own-checks-bad:
 	@passed=0; failed=0; for check in $(OWN_CHECKS_BAD); do \

@@ -37,7 +37,7 @@ step model python3 -m pytest -q tests/model
 step function signoff_partial --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # layout at full size through detailed routing, and the final database
-step flow make THREADS="$threads" final gds
+step flow make THREADS="$threads" final gds views
 
 # placed design against the floorplan and scan targets, and constraints before routing
 step floorplan make THREADS="$threads" check-floorplan check-floorplan-bad

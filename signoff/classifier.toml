@@ -67,3 +67,14 @@ scheme = "qualified"
 from = ["u_ops.cmd_read_data"]
 to = ["u_apb.read_data"]
 reason = "read data held still while the acknowledge is high; the APB side loads it only on the synchronised acknowledge"
+
+[[rebuilt]]
+committed = "views/classifier.lef"
+built = "build/views/classifier.lef"
+
+[[fault]]
+name = "blocked_reserved_track"
+build = "sed -i -f tests/cases/abstract/blocked_track.sed build/views/classifier.lef"
+command = "make check-abstract"
+says = "comes within 0.048 um of the reserved track at x = 100.368"
+needs = ["build/views/classifier.lef", "build/flow/final/classifier.v"]
