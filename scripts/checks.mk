@@ -158,7 +158,7 @@ check-route-markers-bad: $(ROUTE_DATABASE)
 	@echo "check-route-markers-bad: failed as expected"
 
 # every own check of the layout and the RTL, the floorplan check with its utilization among them
-OWN_CHECKS := check-floorplan check-route-markers check-scan check-slvt check-skew check-four-state check-abstract
+OWN_CHECKS := check-floorplan check-route-markers check-scan check-slvt check-skew check-four-state check-abstract check-timing-model
 
 own-checks:
 	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -168,7 +168,7 @@ own-checks:
 
 # every check against its bad input
 OWN_CHECKS_BAD := check-floorplan-bad check-route-markers-bad equiv-place-bad check-scan-bad check-slvt-bad check-skew-bad check-four-state-bad \
-	check-abstract-bad
+	check-abstract-bad check-timing-model-bad
 
 own-checks-bad:
 	@passed=0; failed=0; for check in $(OWN_CHECKS_BAD); do \

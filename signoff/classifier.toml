@@ -78,3 +78,14 @@ build = "sed -i -f tests/cases/abstract/blocked_track.sed build/views/classifier
 command = "make check-abstract"
 says = "comes within 0.048 um of the reserved track at x = 100.368"
 needs = ["build/views/classifier.lef", "build/flow/final/classifier.v"]
+
+[[rebuilt]]
+committed = "views/classifier_*.lib"
+built = "build/views/classifier_*.lib"
+
+[[fault]]
+name = "late_output_arc"
+build = "awk -f tests/cases/timing_model/late_output.awk build/views/classifier_func_SS.lib > build/views/late_output.lib && mv build/views/late_output.lib build/views/classifier_func_SS.lib"
+command = "make check-timing-model"
+says = "check_timing_model: func SS: key_ready setup slack off by more than 5.0 ps"
+needs = ["build/views/classifier_*.lib", "build/views/work/classifier_*"]

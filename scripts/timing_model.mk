@@ -1,0 +1,87 @@
+# timing views of the routed block for chip integration, and the check of its Liberty models
+VIEWS_DIR ?= build/views
+CHECKS_DIR ?= build/checks
+VIEW_MODES := func shift
+VIEW_CORNERS := SS FF
+VIEW_WORK := $(VIEWS_DIR)/work
+TIMING_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+TIMING_VIEWS := $(TIMING_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(VIEWS_DIR)/$(DESIGN).v
+TIMING_CHECK_DIR := $(CHECKS_DIR)/timing_model
+BAD_TIMING_MODEL := tests/cases/timing_model
+
+.PHONY: views-timing views-timing-commit check-timing-model check-timing-model-bad
+
+views-timing: $(TIMING_VIEWS)
+
+# one session a mode and corner, with only that corner's libraries loaded; beside the model it leaves the
+# constraints as resolved there and the block's timing at the ports, and the functional session the SPEF
+# $(1) mode, $(2) corner
+define timing_model_session
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib $(VIEW_WORK)/$(DESIGN)_$(1)_$(2).sdc $(VIEW_WORK)/$(DESIGN)_$(1)_$(2).txt \
+  $(if $(filter func,$(1)),$(VIEWS_DIR)/$(DESIGN)_$(2).spef) &: $(FINAL_DIR)/$(DESIGN).odb scripts/write_timing_model.tcl \
+  constraints/$(DESIGN)_$(1).sdc flow/settings.tcl
+	@mkdir -p $(VIEW_WORK)
+	@MODE=$(1) CORNER=$(2) THREADS=$(THREADS) LIBERTY=$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib \
+	  CONSTRAINTS=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).sdc PORT_TIMING=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).txt \
+	  $(if $(filter func,$(1)),SPEF=$(VIEWS_DIR)/$(DESIGN)_$(2).spef) \
+	  $$(call read_database,scripts/write_timing_model.tcl,$(FINAL_DIR)/$(DESIGN).odb,$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).log) || \
+	  { tail -5 $(VIEW_WORK)/$(DESIGN)_$(1)_$(2).log; exit 1; }
+	@echo "views-timing: $(DESIGN)_$(1)_$(2).lib"
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model_session,$(mode),$(corner)))))
+
+# the constraints of each mode as the slow session resolved them, and the netlist without physical cells
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_WORK)/$(DESIGN)_%_SS.sdc
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_DIR)/$(DESIGN).odb
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(DESIGN).v $@
+
+# the committed copies, which the sign-off run compares with the ones just built
+views-timing-commit: $(TIMING_MODELS)
+	@mkdir -p views
+	cp $(TIMING_MODELS) views/
+
+# each model read as a cell under the block's port budgets, against the block's timing at its ports; the
+# checks take the views as built, and refuse one older than the routed database, so that they never start
+# the flow's stages
+TIMING_CHECK_INPUTS := $(TIMING_MODELS) $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	$(VIEW_WORK)/$(DESIGN)_$(mode)_$(corner).sdc $(VIEW_WORK)/$(DESIGN)_$(mode)_$(corner).txt))
+
+define timing_views_current
+	@for file in $(TIMING_CHECK_INPUTS); do \
+	  [ -f $$file ] || { echo "$@: no $$file, run make views-timing"; exit 1; }; \
+	  ! [ $(FINAL_DIR)/$(DESIGN).odb -nt $$file ] || { echo "$@: $$file is older than the routed database"; exit 1; }; \
+	done
+endef
+
+# $(1) mode, $(2) corner, $(3) model, $(4) log and wrapper, without extension
+check_timing_model = MODE=$(1) CORNER=$(2) LIBERTY=$(3) CONSTRAINTS=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).sdc \
+	PORT_TIMING=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).txt WRAPPER=$(4)_top.v \
+	sta -exit -no_init -threads $(THREADS) scripts/check_timing_model.tcl > $(4).log 2>&1
+
+check-timing-model:
+	$(timing_views_current)
+	@mkdir -p $(TIMING_CHECK_DIR)
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  base=$(TIMING_CHECK_DIR)/$${mode}_$${corner}; \
+	  $(call check_timing_model,$${mode},$${corner},$(VIEWS_DIR)/$(DESIGN)_$${mode}_$${corner}.lib,$${base}); \
+	  grep '^check_timing_model' $${base}.log || tail -5 $${base}.log; \
+	  grep -qx "check_timing_model: $${mode} $${corner}: PASS" $${base}.log || status=1; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "check_timing_model: PASS"; else echo "check_timing_model: FAIL"; exit 1; fi
+
+check-timing-model-bad:
+	$(timing_views_current)
+	@rm -rf $(TIMING_CHECK_DIR)/bad && mkdir -p $(TIMING_CHECK_DIR)/bad
+	awk -f $(BAD_TIMING_MODEL)/late_output.awk $(VIEWS_DIR)/$(DESIGN)_func_SS.lib > $(TIMING_CHECK_DIR)/bad/late_output.lib
+	@! cmp -s $(VIEWS_DIR)/$(DESIGN)_func_SS.lib $(TIMING_CHECK_DIR)/bad/late_output.lib || \
+	  { echo "check-timing-model-bad: the model was not changed"; exit 1; }
+	@if $(call check_timing_model,func,SS,$(TIMING_CHECK_DIR)/bad/late_output.lib,$(TIMING_CHECK_DIR)/bad/late_output); then \
+	  echo "check-timing-model-bad: the check passed a clock-to-output arc 20 ps late"; exit 1; fi
+	@while read -r line; do \
+	  grep -qxF "$$line" $(TIMING_CHECK_DIR)/bad/late_output.log || { echo "check-timing-model-bad: missing: $$line"; exit 1; }; \
+	done < $(BAD_TIMING_MODEL)/expected.txt
+	@echo "check-timing-model-bad: failed as expected"
