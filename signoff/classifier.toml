@@ -89,3 +89,110 @@ build = "awk -f tests/cases/timing_model/late_output.awk build/views/classifier_
 command = "make check-timing-model"
 says = "check_timing_model: func SS: key_ready setup slack off by more than 5.0 ps"
 needs = ["build/views/classifier_*.lib", "build/views/work/classifier_*"]
+
+[[fault]]
+patch = "tests/faults/counter_wraps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/key_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_priority.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pbus_one_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ready_not_gated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_credits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/row_range.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spacing_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_or_writes.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stale_ack.patch"
+fails = "bench"
+
+# the bad inputs of the own checks are planted after the stage that wrote the file, so that make redoes no
+# stage, and each command runs on one thread because the run counts one core for it. $flow must stay a
+# relative path, or a plant writes into the real build instead of the copy. Each lists every stage database,
+# since make sums the inputs of each stage before it runs a check
+[[fault]]
+name = "rules_broken"
+build = "awk -f tests/cases/rules/break_rules.awk $flow/final/classifier.def $flow/final/classifier.def > $flow/final/broken.def && mv $flow/final/broken.def $flow/final/classifier.def"
+command = "make check-rules FLOW_DIR=$flow THREADS=1"
+says = "check_rules: reserved_track: key_data[0] M6"
+needs = ["$flow/synth/classifier.v", "$flow/floorplan/*.odb", "$flow/place/*.odb", "$flow/cts/*.odb", "$flow/route/*.odb", "$flow/final/*.odb"]
+
+[[fault]]
+name = "floorplan_flipped_macro"
+build = "sed -i -f tests/cases/floorplan/flipped_macro.sed $flow/place/classifier.def"
+command = "make check-floorplan FLOW_DIR=$flow THREADS=1"
+says = "check_floorplan: pin_layer: key_valid on M5, not M4"
+needs = ["$flow/synth/classifier.v", "$flow/floorplan/*.odb", "$flow/place/*.odb", "$flow/cts/*.odb", "$flow/route/*.odb", "$flow/final/*.odb", "$flow/place/classifier.def"]
+
+[[fault]]
+name = "scan_cut_link"
+build = "make build/checks/final/classifier.v FLOW_DIR=$flow THREADS=1 && sed -i -f tests/cases/scan/cut_link.sed build/checks/final/classifier.v"
+command = "make check-scan CHECK_DATABASE=$flow/final/classifier.odb FLOW_DIR=$flow THREADS=1"
+says = "scan_shift: FAIL, chains not carrying the pattern: 1"
+needs = ["$flow/synth/classifier.v", "$flow/floorplan/*.odb", "$flow/place/*.odb", "$flow/cts/*.odb", "$flow/route/*.odb", "$flow/final/*.odb"]
+
+[[fault]]
+name = "slvt_buffers"
+build = "make -f tests/faults/plant.mk plant-slvt FLOW_DIR=$flow THREADS=1"
+command = "make check-slvt CHECK_DATABASE=$flow/final/classifier.odb FLOW_DIR=$flow THREADS=1"
+says = "check_slvt: FAIL"
+needs = ["$flow/synth/classifier.v", "$flow/floorplan/*.odb", "$flow/place/*.odb", "$flow/cts/*.odb", "$flow/route/*.odb", "$flow/final/*.odb"]
+
+[[fault]]
+name = "skew_ideal_clocks"
+build = "cp $flow/place/classifier.odb $flow/final/classifier.odb"
+command = "make check-skew CHECK_DATABASE=$flow/final/classifier.odb FLOW_DIR=$flow THREADS=1"
+says = "check_skew: no clock tree is built"
+needs = ["$flow/synth/classifier.v", "$flow/floorplan/*.odb", "$flow/place/*.odb", "$flow/cts/*.odb", "$flow/route/*.odb", "$flow/final/*.odb"]
+
+[[fault]]
+name = "skew_weak_leaf"
+build = "make -f tests/faults/plant.mk plant-weak-leaf FLOW_DIR=$flow THREADS=1"
+command = "make check-skew CHECK_DATABASE=$flow/final/classifier.odb FLOW_DIR=$flow THREADS=1"
+says = "ps over the limit"
+needs = ["$flow/synth/classifier.v", "$flow/floorplan/*.odb", "$flow/place/*.odb", "$flow/cts/*.odb", "$flow/route/*.odb", "$flow/final/*.odb"]
+
+[[fault]]
+name = "four_state_unreset_pslverr"
+build = "sed -i -f tests/cases/four_state/unreset_pslverr.sed rtl/cls_apb_slave.sv"
+command = "make check-four-state THREADS=1"
+says = "BENCH FAIL control output unknown"
+
+[[fault]]
+name = "route_marker"
+build = "make -f tests/faults/plant.mk plant-route-marker FLOW_DIR=$flow THREADS=1"
+command = "make check-route-markers FLOW_DIR=$flow THREADS=1"
+says = "check_route_markers: Metal Spacing: 1 "
+needs = ["$flow/synth/classifier.v", "$flow/floorplan/*.odb", "$flow/place/*.odb", "$flow/cts/*.odb", "$flow/route/*.odb", "$flow/final/*.odb"]
+
+# exit code 1 of the equivalence check is a difference, and any other code no answer
+[[fault]]
+name = "equiv_one_gate"
+build = "make build/checks/final/classifier.v FLOW_DIR=$flow THREADS=1 && sed -i -f tests/cases/equiv/one_gate.sed build/checks/final/classifier.v"
+command = "make equiv-place CHECK_DATABASE=$flow/final/classifier.odb FLOW_DIR=$flow THREADS=1"
+says = "equiv-place] Error 1"
+needs = ["$flow/synth/classifier.v", "$flow/floorplan/*.odb", "$flow/place/*.odb", "$flow/cts/*.odb", "$flow/route/*.odb", "$flow/final/*.odb", "$flow/synth/stages/*"]
