@@ -76,6 +76,14 @@ Runs
      - 0
      - 0
      - 71,336
+   * - closing run, clean checkout of commit c2294ff (routed hold margin 15 ps)
+     - sign-off
+     - +34.4
+     - 0
+     - +15.9 func, +15.9 shift
+     - 0
+     - 0
+     - 74,953
 
 First placement
 ---------------
@@ -240,3 +248,161 @@ pass. Its synthesized netlist has 56,713
 cells and 10,984 registers. At 60% utilization and an aspect of 3:2 it gives a die and core of
 492.48 x 328.32 um (161,691 um2), with no margin between them. Later RTL changes need a reason from
 a report, a review or a failing test.
+
+Hold margin for chip timing
+---------------------------
+
+Flat timing at the chip has read hold inside a block on this kit 4 to 6 ps worse than the block alone,
+so the +5.6 ps of the first full pass was too thin to hand over. The 20 worst hold endpoints at the
+fast corner of that build (``make timing-endpoints`` on the routed database) were all port inputs: 19
+``pbus_in`` bits into the first packet bus stage and ``key_data[85]`` into the admission register. The
+capture clock arrived 20 ps after the mean arrival that the input budgets count from, which the 5% early
+and late derates account for, and none of these paths had a hold buffer:
+
+.. code-block:: text
+
+      5.8 ps  launch    port  capture 139.2  pbus_in[106] -> u_pbus_stage1.data_out[106]$_DFF_P_/D
+      5.9 ps  launch    port  capture 140.0  pbus_in[137] -> u_pbus_stage1.data_out[137]$_DFF_P_/D
+      6.3 ps  launch    port  capture 205.9  key_data[85] -> u_admit.item_key[85]$_DFF_P_/D
+
+The deeper tree was not the cause: the capture arrivals of these registers were within 1.3 ps of the
+build before (commit f91e2d5), and the macro clock pins lay inside the register spread at both corners
+(206 to 223 ps against 199 to 225 ps at the fast corner). Nor was the placement repair. Routing took
+up to 10 ps from the 15 ps hold margin of the global routes in both builds. In the build before, that
+left a miss of 2.1 ps, so the routed repair ran and overshot to +12.6 ps; in the first full pass it
+left +5.8 ps, above the routed margin of 5 ps, so the routed repair did nothing. The fix raises the
+routed margin to 15 ps, the same as the earlier stages, so that the repair on extracted wires restores
+what routing took. The global-route margin was not raised as well: a trial at 20 ps cost 25 ps of setup
+(+10.7 ps at the slow corner) for 2 ps more hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First full pass (df7cb27)
+     - Closing run (c2294ff)
+   * - hold, fast corner, func and shift
+     - +5.6 ps
+     - +15.9 ps
+   * - setup, slow corner, func
+     - +34.4 ps
+     - +34.4 ps
+   * - hold buffers in the routed design
+     - 4,320
+     - 7,937 (3,617 added by the routed repair)
+   * - core_clk skew, slow and fast
+     - 36.2 ps, 26.8 ps
+     - 36.2 ps, 26.8 ps
+   * - standard cells
+     - 71,336
+     - 74,953
+
+The added buffers sit mostly on scan shift paths between neighbouring flops, where launch and capture
+arrive together and the 8 ps hold uncertainty sets the need. Placement is the same in both
+builds, so the utilization that ``check-floorplan`` reads from the placed design stays at 61.1%; the
+hold buffers come after it.
+
+Closing run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit c2294ff, at 8 threads, built the
+level to GDS in 4 minutes and gave SIGNOFF PASS (27 passed) in 44.5 minutes in all, with every own
+check passing. It wrote runs/signoff.csv, against which later whole runs are compared. The die area
+goal of the locked limits (161,680 to 161,700 um2) passed at 161,691 um2. Lock was not applicable in
+the clean checkout, faults and rebuilt had no entries yet at that commit, and record was written rather
+than compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - +34.4
+     - +40.5
+   * - func
+     - TT
+     - +147.7
+     - +25.6
+   * - func
+     - FF
+     - +189.8
+     - +15.9
+   * - shift
+     - SS
+     - +4578.3
+     - +40.5
+   * - shift
+     - TT
+     - +4875.7
+     - +25.6
+   * - shift
+     - FF
+     - +5039.9
+     - +15.9
+
+.. code-block:: text
+
+   SIGNOFF PASS classifier: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   goals die_area_um2/min 1.6169e+05 (at least 1.6168e+05)
+   drop/VDD 1.0163 % (at most 2), 7.11 mV at u_trie4.g_bank[2].u_ram.u_macro (94.382, 286.224)
+   drop/VSS 1.0757 % (at most 2), 7.53 mV at u_trie1.g_bank[1].u_ram.u_macro (34.226, 41.904)
+   total 354 mW on the run test=workload, mode func, corner TT
+   check_slvt: 8783 of 74953 standard cells are SLVT, 11.72%, limit 35%
+   check_skew: slow core_clk skew 36.2 ps, limit 60 ps
+   own-checks: 6 passed, 0 failed
+
+Worst setup endpoints at the slow corner and hold endpoints at the fast corner, func mode, from ``make
+timing-endpoints`` on the routed database of the same commit and thread count (the flow's extraction
+reads hold 0.4 ps kinder than the sign-off run). Launch and capture are the clock arrivals at the
+registers, in ps:
+
+.. code-block:: text
+
+   setup slow core_clk
+     35.2 ps  launch 325.9  capture 323.4  g_chan[4].u_channel.u_ram0.u_macro/rd_out[201] -> g_chan[4].u_channel.lane_match[1]$_DFF_P_/D
+     35.9 ps  launch 336.9  capture 331.2  g_chan[1].u_channel.u_ram1.u_macro/rd_out[71] -> g_chan[1].u_channel.lane_match[2]$_DFF_P_/D
+     36.2 ps  launch 323.4  capture 331.6  g_chan[1].u_channel.u_ram0.u_macro/rd_out[180] -> g_chan[1].u_channel.lane_match[1]$_DFF_P_/D
+     40.3 ps  launch 324.1  capture 317.9  g_chan[6].u_channel.u_ram1.u_macro/rd_out[32] -> g_chan[6].u_channel.lane_match[2]$_DFF_P_/D
+     40.5 ps  launch 321.7  capture 318.8  g_chan[7].u_channel.u_ram1.u_macro/rd_out[174] -> g_chan[7].u_channel.lane_perr[3]$_DFF_P_/D
+   setup slow bus_clk
+     79.5 ps  launch 202.3  capture    port  u_pbus_stage2.data_out[12]$_DFF_P_/QN -> pbus_out[12]
+     85.1 ps  launch 202.4  capture    port  u_pbus_stage2.data_out[485]$_DFF_P_/QN -> pbus_out[485]
+     92.6 ps  launch 202.0  capture    port  u_pbus_stage2.data_out[280]$_DFF_P_/QN -> pbus_out[280]
+     94.2 ps  launch 202.4  capture    port  u_pbus_stage2.data_out[284]$_DFF_P_/QN -> pbus_out[284]
+     94.3 ps  launch 202.8  capture    port  u_pbus_stage2.data_out[278]$_DFF_P_/QN -> pbus_out[278]
+   setup slow apb_pclk
+   4562.7 ps  launch    port  capture 133.6  apb_paddr[9] -> u_apb.prdata_reg[4]$_DFFE_PP_/D
+   4564.5 ps  launch    port  capture 133.2  apb_paddr[9] -> u_apb.prdata_reg[2]$_DFFE_PP_/D
+   4569.6 ps  launch    port  capture 133.9  apb_paddr[9] -> u_apb.prdata_reg[6]$_DFFE_PP_/D
+   4575.5 ps  launch    port  capture 133.5  apb_paddr[9] -> u_apb.prdata_reg[3]$_DFFE_PP_/D
+   4581.2 ps  launch    port  capture 133.7  apb_paddr[9] -> u_apb.prdata_reg[7]$_DFFE_PP_/D
+   hold fast, all clocks
+     16.3 ps  launch 140.3  capture 140.3  u_pbus_stage2.data_out[55]$_DFF_P_/QN -> u_pbus_stage2.data_out[57]$_DFF_P_/SI
+     16.5 ps  launch 139.9  capture 139.9  u_pbus_stage2.data_out[492]$_DFF_P_/QN -> u_pbus_stage2.data_out[493]$_DFF_P_/SI
+     16.8 ps  launch 140.3  capture 140.3  u_pbus_stage2.data_out[54]$_DFF_P_/QN -> u_pbus_stage2.data_out[55]$_DFF_P_/SI
+     17.4 ps  launch 139.4  capture 139.2  u_pbus_stage2.data_out[341]$_DFF_P_/QN -> u_pbus_stage2.data_out[342]$_DFF_P_/SI
+     17.7 ps  launch 213.9  capture 215.4  g_chan[6].u_channel.entry_copy[6]$_DFF_P_/QN -> g_chan[6].u_channel.entry_copy[4]$_DFF_P_/SI
+
+The worst setup path starts at a bucket SRAM and ends at a lane's match register. Of its 574.6 ps
+from clock edge to data, the SRAM's clock-to-output at the slow corner takes 239.8 ps (its typical view
+derated by 10%), and eleven levels of logic, the lane compare and its reduction, take 334.8 ps, with
+wire delay under 1 ps a stage. The launch clock arrives 46.6 ps later than the capture clock, which
+costs as much as the setup time (26.0 ps) and the uncertainty (20 ps) together:
+
+.. code-block:: text
+
+     347.3  347.3   clock network delay (propagated)
+     239.8  587.1 v g_chan[4].u_channel.u_ram0.u_macro/rd_out[201] (fakeram7_256x256)
+      32.4  619.5 v _100336_/Y (OR2x2_ASAP7_75t_SL)
+      29.3  648.8 ^ rebuffer13080/Y (INVx1_ASAP7_75t_SL)
+     ...
+       8.8  921.9 ^ _109394_/Y (INVx1_ASAP7_75t_SL)
+     300.7  990.7   clock network delay (propagated)
+     -20.0  970.7   clock uncertainty
+      12.5  983.1   clock reconvergence pessimism
+     -26.0  957.1   library setup time
+      35.2   slack (MET)

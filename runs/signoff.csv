@@ -2,16 +2,16 @@ name,figure,value
 classifier,bench_cycles,23516
 classifier,bench_latency_cycles,17
 classifier,bench_mkeys_per_s,360.8
-classifier,cell_area_um2,9781.14
+classifier,cell_area_um2,10065.1
 classifier,core_area_um2,161691
 classifier,die_area_um2,161691
 classifier,excepted_endpoints,1136
 classifier,exceptions,26
-classifier,hold_slack_ns,0.00564
+classifier,hold_slack_ns,0.015916
 classifier,max_delays_ns,15.69
 classifier,period_ns,0.69
-classifier,power_mw,353.752
-classifier,setup_slack_ns,0.034396
+classifier,power_mw,354.021
+classifier,setup_slack_ns,0.03439
 classifier,synth_cells,56713
 classifier,timed_endpoints,62612
-classifier,wire_length_um,1.63575e+06
+classifier,wire_length_um,1.6384e+06
