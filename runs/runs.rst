@@ -273,7 +273,7 @@ left a miss of 2.1 ps, so the routed repair ran and overshot to +12.6 ps; in the
 left +5.8 ps, above the routed margin of 5 ps, so the routed repair did nothing. The fix raises the
 routed margin to 15 ps, the same as the earlier stages, so that the repair on extracted wires restores
 what routing took. The global-route margin was not raised as well: a trial at 20 ps cost 25 ps of setup
-(+10.7 ps at the slow corner) for 2 ps more hold.
+(+10.7 ps at the slow corner) for 3 ps more hold.
 
 .. list-table::
    :header-rows: 1
