@@ -193,6 +193,7 @@ include scripts/checks.mk
 include scripts/picture.mk
 include scripts/abstract.mk
 include scripts/timing_model.mk
+include scripts/integration.mk
 
 # continuous integration: every step of scripts/ci.sh, with a closing count
 .PHONY: ci
@@ -201,7 +202,7 @@ ci:
 
 # hand-off views for chip integration, from the routed database
 .PHONY: views
-views: views-lef views-timing
+views: views-lef views-timing clock-insertion
 
 # the level from its sources to GDS and its views, then the whole sign-off run and the own checks of the routed design;
 # every part runs, and any failure fails the target

@@ -1,0 +1,384 @@
+Chabahar-CLS chip integration
+=============================
+
+The chip holds four classifiers, one for each upstream packet pipe, and routes its own signals over
+them. Each instance is the hard block ``classifier``, 492.48 x 328.32 um, closed flat on ASAP7 with
+40 SRAM macros and 74,953 placed cells (without taps, fill and decaps). This manual gives what the
+chip needs to place, feed, clock, route over, test and time the block. Ports, registers and the
+effect of each reset are specified in "Chabahar-CLS interface specification", and the floorplan
+behind the pin positions in "Chabahar-CLS design plan", section Floorplan.
+
+Unless a figure names another source, it comes from the clean-checkout run of commit c2294ff
+(``make signoff THREADS=8 SIGNOFF_FLAGS=--record``), and clock insertion delays from ``make
+clock-insertion`` on that run's routed database.
+
+Views
+-----
+
+``make views`` builds every view below from the routed database, and ``make signoff`` builds the
+layout and the views, then runs the whole sign-off run and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 42 20
+
+   * - File
+     - Content
+     - Target
+   * - ``build/flow/final/classifier.gds``
+     - Layout with the kit's standard cells merged in. The SRAMs have no drawn view in the kit, so
+       their cells are empty
+     - ``make gds``
+   * - ``views/classifier.lef``
+     - Abstract with the outline, the signal pins, VDD and VSS pins on M9, and obstructions on M1
+       to M7 that leave every reserved M6 and M7 track open across the block
+     - ``make views-lef``
+   * - ``views/classifier_<mode>_<corner>.lib``
+     - Timing models for the modes ``func`` and ``shift`` at the SS and FF corners, one session a
+       corner, from the routed database and its extracted parasitics, with no driving cell on the
+       clock ports
+     - ``make views-timing``
+   * - ``build/views/classifier.v``
+     - Final netlist, without fill, tap and decap cells
+     - ``make views-timing``
+   * - ``build/views/classifier_<corner>.spef``
+     - Extracted parasitics of the SS and FF corners
+     - ``make views-timing``
+   * - ``build/views/classifier_<mode>.sdc``
+     - Constraints of each mode, resolved, without driving cells
+     - ``make views-timing``
+
+The LEF and the Liberty models are committed to ``views/`` and are rebuilt into ``build/views/``.
+
+The abstract is written from the routed database by the project's own script, because OpenROAD's
+abstract writer merged the reserved tracks into one solid obstruction. Its header states the
+reserved-track pattern (see `Routing over the block`_) and lists every bus with its edge and layer,
+and every bit of ``pbus_in`` and ``pbus_out`` carries the property ``bus`` with the bus name. Each
+reserved track is open in a channel of 0.096 um, the track's minimum-width wire with the minimum
+spacing on either side. Obstructions on M1 to M7 carry the layer's minimum width as their design-rule
+width, since the technology LEF counts an obstruction as wide metal otherwise and would then ask more
+spacing from a wire on a reserved track than the channel leaves. M8 straps are obstructions, and each
+M9 strap is a supply pin. Via layers carry no obstruction and the pins no antenna data.
+
+Each Liberty model is written in a session with only its own corner's libraries loaded, from the mode's
+constraints with every driving cell removed, so that the chip's own drivers set the transition at
+the pins. The models hold:
+
+- setup and hold of every input against its clock, as tables of clock and data transition
+- clock-to-output of every output, late and early, as tables of clock transition and load
+- for each clock pin its capacitance, minimum pulse width and a minimum period from the block's
+  internal paths, and for ``core_clk`` the earliest and latest sink latency
+- the capacitance of every port, with its wire, and the limits on input transition and output load
+
+The arcs include the block's OCV derates and the SRAM derates inside the block, but not at the model's
+own pins: the chip applies the block's derates (0.95 early, 1.05 late on cell delay) to the model
+instance, or clock-to-output reads about 5% optimistic. The models leave out the register-to-register
+paths inside the block and its crossing exceptions, the resets' delay bound (written as recovery
+checks without removal), every arc of ``scan_en`` (held constant in both modes), the credit for the
+common clock path across the block's pins (the model is up to 43.2 ps more pessimistic than the
+block's own timing at a few SS outputs), the resistance of the port wires (lumped as capacitance, which
+reads input hold up to about 9 ps optimistic with a strong driver), noise and coupling, and power.
+``make check-timing-model`` reads each model under the port budgets and holds every port within
+5 ps of the block's own timing with that credit left out; the worst difference was 1.0 ps.
+
+The SS and FF SPEF files come from the kit's single extraction rule file, so they hold the same
+capacitance on every net. The resolved constraints of each mode were written in the SS session and
+name that session's reference registers.
+
+Pins
+----
+
+Signal pins lie on the die edge, bit 0 of each bus at the south end of a west or east group and at
+the west end of a north or south group. West and east pins are on M4, north and south pins on M5,
+each 24 nm wide and 84 nm deep, at least two tracks (96 nm) apart.
+
+=====  ===========================================================  ====  =====  ======================
+Side   Ports                                                        Pins  Layer  Span (um)
+=====  ===========================================================  ====  =====  ======================
+West   ``key_valid``, ``key_ready``, ``key_data[127:0]``            130   M4     y 244.620 to 327.996
+West   ``pbus_in[543:272]``                                         272   M4     y 206.268 to 244.236
+West   ``pbus_in[271:0]``                                           272   M4     y 84.108 to 122.076
+East   ``pbus_out[543:272]``                                        272   M4     y 206.268 to 244.236
+East   ``pbus_out[271:0]``                                          272   M4     y 87.900 to 122.076
+East   ``result_valid``, ``result_ready``, ``result_data[33:0]``    36    M4     y 84.108 to 87.804
+South  ``apb_*``                                                    90    M5     x 288.492 to 333.036
+North  ``scan_in[31:0]``, ``core_rst_n``, ``core_clk``,               68    M5     x 288.588 to 332.940
+       ``bus_clk``, ``scan_en``, ``scan_out[31:0]``
+=====  ===========================================================  ====  =====  ======================
+
+The clock pins stand together at the north end of the spine, with ``core_rst_n`` at x = 309.756 um,
+``core_clk`` at 310.428 um, ``bus_clk`` at 311.100 um and ``scan_en`` at 311.772 um, between the
+scan inputs to the west and the scan outputs to the east. ``apb_pclk`` is the westmost APB pin, at
+x = 288.492 um.
+
+Packet bus
+----------
+
+The neighbour's packet bus crosses the block from west to east through two registers of 544 bits on
+``bus_clk``. ``u_pbus_stage1`` is placed at x = 150 to 161 um in both horizontal channels and
+``u_pbus_stage2`` at x = 320 to 331 um in the spine. ``pbus_out`` equals ``pbus_in`` sampled two ``bus_clk`` edges
+earlier, so the bus has a latency of two ``bus_clk`` cycles. The stages have no reset and no enable,
+and the relation holds from the second ``bus_clk`` edge after power-up whatever the resets and the
+other clocks do. Each half of the bus runs in its own horizontal channel, bits 271 to 0 in the
+south channel and bits 543 to 272 in the north channel.
+
+Supplies
+--------
+
+VDD and VSS are pins on M9 only. Every M9 strap of the block's grid is a pin over the whole height
+of the die, so the chip's grid can land on it anywhere along its length. M8 and M9 carry nothing
+but the grid.
+
+===  ======  ======  ========  ==================================================
+Net  Straps  Width   Pitch     Centres (um from the west edge)
+===  ======  ======  ========  ==================================================
+VDD  24      1.6 um  20.48 um  7.936 + 20.48 k for k = 0 to 23 (last at 478.976)
+VSS  24      1.6 um  20.48 um  5.120 + 20.48 k for k = 0 to 23 (last at 476.160)
+===  ======  ======  ========  ==================================================
+
+Inside the block the M9 straps feed M8 straps (1.6 um at 10.24 um) through via arrays, the M8
+straps feed M5 straps (0.12 um at 2.56 um) through single-cut stacks placed between the reserved
+M6 and M7 tracks, and the M5 straps feed the macros' M4 supply pins and the cell rails on M1 and
+M2. The chip's grid takes the block's pins as its own M9 straps over the block, at their width and
+positions, and joins them to its grid beyond the north and south edges or from the layer above.
+
+Static IR drop
+--------------
+
+The limit is 2% of the supply on each rail for the block and the chip's grid together, 14 mV at the
+0.7 V of the power run. The sign-off run holds every M9 pin shape at the ideal supply, so its figure
+is the block's own share, and the rest is left to the chip.
+
+===  ===============  ================  ===================================================
+Net  Block drop       Left to the chip  Worst point (um)
+===  ===============  ================  ===================================================
+VDD  1.02% (7.11 mV)  0.98% (6.89 mV)   ``u_trie4.g_bank[2].u_ram.u_macro`` (94.382, 286.224)
+VSS  1.08% (7.53 mV)  0.92% (6.47 mV)   ``u_trie1.g_bank[1].u_ram.u_macro`` (34.226, 41.904)
+===  ===============  ================  ===================================================
+
+The chip's grid must hold the drop from its supply to every M9 pin of the block within the share
+left, and must feed all 24 pins of each net. A pin left unfed raises the drop inside the block
+above the figure in the table. The block's drop rests on estimated SRAM power (see `Estimates from
+the SRAM views`_).
+
+Clocks
+------
+
+The three clocks are mutually asynchronous, and each has its own tree, rooted beside its pin. The
+table gives the insertion delay from the clock pin of the block to the clock pins of the port
+registers, the registers that capture an input port or launch an output port through logic alone,
+with all registers and the SRAMs for comparison. Delays are nominal, on extracted wires and without
+OCV derates, each pin taken midway between its early and late arrival.
+
+============  ======  ======================  ======================  ======================  ===========
+Clock         Corner  Port registers (ps)     All registers (ps)      SRAMs (ps)              Port
+                                                                                              registers
+============  ======  ======================  ======================  ======================  ===========
+``core_clk``  slow    315.8 (311.5 to 325.9)  322.1 (308.4 to 344.7)  325.8 (315.0 to 338.9)  180 of 9575
+``core_clk``  fast    208.2 (204.9 to 214.0)  212.3 (199.1 to 225.1)  213.8 (206.0 to 223.0)  180 of 9575
+``bus_clk``   slow    201.5 (199.2 to 203.8)  201.5 (199.2 to 203.8)  none                    1088 of 1088
+``bus_clk``   fast    139.2 (136.7 to 141.2)  139.2 (136.7 to 141.2)  none                    1088 of 1088
+``apb_pclk``  slow    134.0 (132.9 to 138.5)  134.4 (132.7 to 138.7)  none                    184 of 321
+``apb_pclk``  fast    90.7 (89.7 to 93.5)     90.9 (89.5 to 93.7)     none                    184 of 321
+============  ======  ======================  ======================  ======================  ===========
+
+Each entry is the mean with the minimum and maximum in parentheses.
+
+For clock balancing at the chip, the port registers' mean is the block's insertion delay. The
+``core_clk`` port registers sit about 6 ps (slow) and 4 ps (fast) ahead of the mean of all
+registers, which is the reference of the port budgets below.
+
+The sign-off timer finds that reference itself, as the register nearest the mean arrival of all
+registers at every corner. Its mean arrivals are 327.7 ps (SS) and 216.8 ps (FF) for ``core_clk``,
+200.4 ps and 138.7 ps for ``bus_clk``, and 136.4 ps and 92.8 ps for ``apb_pclk``, from 1.1 ps below
+to 5.6 ps above the table's means of all registers. That timer counts the input driver that the
+constraints put on each clock port (6.9 ps on ``core_clk`` at SS) and keeps the OCV derates, where
+the table and the timing models start at the clock pin. The rest of the difference was not traced.
+
+Port budgets
+------------
+
+Each budget is the external delay at the pin, counted from the clock edge as it arrives at the
+block register nearest the mean register arrival of that clock (the reference register of the
+constraints). Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Clock
+uncertainty is 20 ps for setup and 8 ps for hold.
+
+=================================  =====  ============  ===============  ================  ======
+Interface                          Mode   Clock         Input max / min  Output max / min  Period
+=================================  =====  ============  ===============  ================  ======
+Key and result                     func   ``core_clk``  280 / 0 ps       345 / 0 ps        690 ps
+Packet bus                         func   ``bus_clk``   330 / 0 ps       330 / 0 ps        741 ps
+APB                                func   ``apb_pclk``  4.5 / 0 ns       4.5 / 0 ns        10 ns
+``scan_en``, scan chains 0 to 26   func   ``core_clk``  310.5 / 0 ps     310.5 / 0 ps      690 ps
+Scan chains 27 to 29               func   ``bus_clk``   333.45 / 0 ps    333.45 / 0 ps     741 ps
+Scan chains 30 and 31              func   ``apb_pclk``  4.5 / 0 ns       4.5 / 0 ns        10 ns
+Every interface and chain          shift  its own       4.5 / 0 ns       4.5 / 0 ns        10 ns
+=================================  =====  ============  ===============  ================  ======
+
+The key and result interface takes ``key_valid``, ``key_data`` and ``result_ready`` as inputs and
+drives ``key_ready``, ``result_valid`` and ``result_data``. The scan budgets are 45% of the period
+of the chain's clock, and in shift mode ``scan_en`` goes with ``core_clk``.
+
+``core_rst_n`` and ``apb_presetn`` carry no input delay. The paths from them inside the block are
+bounded by 690 ps and 5 ns in func mode and by 5 ns in shift mode, with hold not checked.
+
+Routing over the block
+----------------------
+
+Every fourth track of M6 and M7, counted from the kit's first track, is reserved for the chip over
+the whole block. These are 1283 horizontal M6 tracks at y = 0.016 + 0.256 k um and 1924 vertical M7
+tracks at x = 0.016 + 0.256 k um, from the block's origin in R0. The block has no wire or supply
+shape on them. The chip may route its own signals over the block on these tracks only, and nothing
+on M1 to M5, M8 or M9. Clock trunks of the chip, like the block's own trunks above the last buffer
+level, run on M6 and M7 and so cross the block on reserved tracks too.
+
+The block's parasitics were extracted with the reserved tracks empty. Coupling from chip wires on
+them to the block's M6 and M7 wires, clock trunks among them, is therefore left to the chip's flat
+timing.
+
+Orientation
+-----------
+
+The block is not symmetric. The key and packet bus inputs are on the west edge, the results and
+the packet bus outputs on the east edge, APB on the south edge, and clocks and scan on the north
+edge. Mirroring moves these pins and the track pattern with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 26 38
+
+   * - Orientation
+     - Pins
+     - Packet bus
+     - Track alignment
+   * - R0
+     - As built
+     - West to east
+     - With the origin on a multiple of 192 nm in x and y, every pin and reserved track is on
+       the chip's tracks
+   * - MX
+     - North and south swap, putting clocks and scan on the south edge and APB on the north edge
+     - West to east
+     - Vertical layers as R0. Horizontal layers lie half a pitch off unless the origin moves
+   * - MY
+     - West and east swap, putting ``pbus_in`` and the key port on the east edge
+     - East to west
+     - Horizontal layers as R0. Vertical layers and the M9 pins are mirrored
+   * - R180
+     - Both pairs swap
+     - East to west
+     - Both mirrored
+
+R0 and MX keep the packet bus running west to east, so these are the orientations for a chip whose
+parser is west of the classifiers and whose buffer manager is east of them. MY and R180 suit only a
+bus that runs east to west. MX puts bit 0 of each west and east group at its north end, and MY
+puts bit 0 of each north and south group at its east end. The 90-degree orientations are not
+allowed, because they turn the layers across their preferred directions. The block's own timing is
+the same in every orientation.
+
+The die height and width are whole multiples of 192 nm, and the kit puts the first M4 and M5 track
+a quarter pitch (12 nm) and the first M6 and M7 track a quarter pitch (16 nm) from the origin. A
+mirrored layer therefore has its tracks three quarters of a pitch from the instance's origin, half a
+pitch off the chip's, and the shift that mends M4 or M5 (24 nm) differs from the one that mends M6
+or M7 (32 nm). In MX, an origin at y = 32 or 160 nm modulo 192 nm puts the reserved M6 tracks on
+the chip's tracks and leaves the west and east M4 pins 8 nm off theirs. MY does the same for M7 and
+the M5 pins in x. MY also moves the M9 pins, with the VDD centres at 13.504 + 20.48 k um and the VSS
+centres at 16.320 + 20.48 k um, so VDD then lies west of VSS in each pair. Off-track pin access in
+a mirrored instance has not been tried in any run.
+
+Scan
+----
+
+The block holds 32 scan chains, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``, every chain on
+one clock. The chains were stitched by location after the first global placement, and run down and
+back up a vertical strip of the block, so both ends are at the north edge.
+
+=========  ============  =====  ============================================
+Chains     Clock         Flops  Length
+=========  ============  =====  ============================================
+0 to 26    ``core_clk``  9573   355 (chains 0 to 14), 354 (chains 15 to 26)
+27 to 29   ``bus_clk``   1088   363, 363, 362
+30 and 31  ``apb_pclk``  319    160, 159
+=========  ============  =====  ============================================
+
+Each flop passes the chain on through its inverting output, so a chain of odd length shifts out the
+inverse of what went in. Chains 0 to 14, 27, 28 and 31 invert, and the others do not. The project's
+scan check (``make check-scan``, which ``make signoff`` runs) shifted a pattern through every chain of
+the routed netlist and found no error. The two reset synchronisers (``u_core_reset``, ``u_apb_reset``) are not on any chain,
+because no ASAP7 scan flop has an asynchronous clear.
+
+``scan_en`` is one north pin, buffered inside the block by its own tree of ``BUFx4_ASAP7_75t_R``
+with at most 24 loads each. It must be held low in functional operation. High, it selects the scan
+path of every flop and holds every clock gate open. Shift runs with every clock at 10 ns and both
+resets held inactive. The chip's test controller connects each ``scan_in`` and ``scan_out`` to its
+own chain ends and meets the shift budgets above. Capture cycles run with ``scan_en`` low and are
+timed by the functional constraints only.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released inside the block through a
+two-flop synchroniser on their own clock, so the chip needs no synchroniser of its own. Each must
+be held low for at least 4 ``apb_pclk`` cycles (40 ns) with all three clocks running, so that both
+sides of the table handshake see it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - ``key_ready`` and ``result_valid`` fall at once. Keys and results inside the block are lost
+       and the counters clear. A table command in progress ends with ``apb_pslverr`` unless its
+       acknowledge had been seen. After release the block writes zero to every table word, and
+       ``key_ready`` rises within 300 ``core_clk`` cycles
+   * - ``apb_presetn``
+     - ``apb_pready`` falls at once and the transfer in progress is abandoned. ``ENTRYn``,
+       ``TARGET`` and ``RDATAn`` keep their values, a command that had reached the core is carried
+       out whole, and lookups go on undisturbed
+   * - Either
+     - The packet bus is not reset and keeps passing data
+
+The full behaviour, including the first access after a reset, is in "Chabahar-CLS interface
+specification", section Resets.
+
+Hold margin for flat timing
+---------------------------
+
+Flat timing at the chip reads hold inside a block 4 to 6 ps worse than the block's own timing on
+this kit, so the flow repairs hold with a margin of 15 ps at every stage. The block's worst hold
+slack is +15.9 ps at the FF corner in both modes, on a scan link of the packet bus
+(``u_pbus_stage2.data_out[55]`` to the scan input of ``u_pbus_stage2.data_out[57]``, ``bus_clk``).
+About 10 ps therefore remain after the flat-timing shift.
+
+=====  ======  =======================  ======================
+Mode   Corner  Worst setup slack (ps)   Worst hold slack (ps)
+=====  ======  =======================  ======================
+func   SS      +34.4                    +40.5
+func   TT      +147.7                   +25.6
+func   FF      +189.8                   +15.9
+shift  SS      +4578.3                  +40.5
+shift  TT      +4875.7                  +25.6
+shift  FF      +5039.9                  +15.9
+=====  ======  =======================  ======================
+
+The slacks include the output budgets at the ports, are read on the sign-off run's own extraction
+with 5% OCV, and count the clock port's input driver.
+
+Estimates from the SRAM views
+-----------------------------
+
+The kit's SRAMs have timing and power views at a single typical corner. Their arcs are used at the
+SS, TT and FF corners alike, derated by 10% (0.90 early, 1.10 late) in the constraints of both
+modes. These figures rest on them and are therefore estimates:
+
+- setup and hold of every path that starts or ends at a macro, among them the worst setup path of
+  the block (``g_chan[7].u_channel.u_ram1.u_macro/rd_out[174]`` to a lane register, +34.4 ps at SS)
+- the power of the macros, 329.4 mW of the block's 354.0 mW in the sign-off power run (testbench
+  run ``workload``, func mode, TT corner), taken from their Liberty power and 5 mW for each
+  ``fakeram7_256x256`` and 3 mW for each ``fakeram_256x128``
+- the static IR drop, which spreads that power over the grid
+
+The clock insertion delays at the macro clock pins are not estimates, because they end at the
+macro pins and pass through standard cells and wires only.
