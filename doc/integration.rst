@@ -10,7 +10,8 @@ behind the pin positions in "Chabahar-CLS design plan", section Floorplan.
 
 Unless a figure names another source, it comes from the clean-checkout run of commit c2294ff
 (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``), and clock insertion delays from ``make
-clock-insertion`` on that run's routed database.
+clock-insertion`` on that run's routed database. The release run of commit ec770f6 (``make signoff SIGNOFF_FLAGS=--release``)
+rebuilt the same routed database byte for byte, so the figures hold for release 1.0.
 
 Views
 -----

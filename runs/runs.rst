@@ -84,6 +84,14 @@ Runs
      - 0
      - 0
      - 74,953
+   * - release 1.0, clean checkout of commit ec770f6, ``--release``
+     - sign-off
+     - +34.4
+     - 0
+     - +15.9 func, +15.9 shift
+     - 0
+     - 0
+     - 74,953
 
 First placement
 ---------------
@@ -406,3 +414,50 @@ costs as much as the setup time (26.0 ps) and the uncertainty (20 ps) together:
       12.5  983.1   clock reconvergence pessimism
      -26.0  957.1   library setup time
       35.2   slack (MET)
+
+Release 1.0
+-----------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit ec770f6, beside the
+locked limits so that lock was judged, built the level to GDS and the views and gave SIGNOFF PASS with
+the release bars, nothing open, in 63 minutes. Every own check passed after it. The routed database,
+DEF and netlist are byte for byte those of the closing run of commit c2294ff, and the GDS holds the
+same layout (it differs only in its header's date), so every figure of that run stands: setup +34.4
+ps, hold +15.9 ps at the fast corner in both modes, IR drop 1.02% and 1.08%, 354.0 mW.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      5 of 5 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       21 of 21 items passed, 386 s
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS classifier: 31 passed; not applicable: frozen, antenna, levels
+   check_abstract: PASS
+   check_timing_model: func SS: worst setup difference +0.7 ps at pbus_out[12] (block 57.9 ps, model 58.5 ps)
+   check_timing_model: PASS
+   own-checks: 8 passed, 0 failed
+
+Rebuilt compared the committed abstract and the four Liberty models with those just built. Faults
+planted the ten bench faults and the bad inputs of the rule, floorplan, scan, SLVT, skew (two),
+four-state, router marker, equivalence, abstract and timing model checks, and each was caught. Record
+held the main figures to runs/signoff.csv of commit c2294ff.
+
+The drc check was run three more times on the closing run's GDS, whose layout the release GDS
+equals, with ``--only drc --seed N`` for N = 2, 3 and 4, each with its own output folder. Each passed
+on its 330 windows, so four draws made 1,320 window checks without a violation. The command does not
+list the windows it draws, and a reading of the window files did not identify them reliably, so the
+number of distinct windows covered was not counted; it is at most 1,320 of the 1,650.
+
+.. code-block:: text
+
+   seed 2  PASS  drc  3 of 3 items passed; 180495 markers lie in 15 rules that stock blocks break too
+   seed 3  PASS  drc  3 of 3 items passed; 178776 markers lie in 13 rules that stock blocks break too
+   seed 4  PASS  drc  3 of 3 items passed; 180403 markers lie in 15 rules that stock blocks break too
+
+Not run or not judged: antenna (the kit has no antenna rules), levels (no hardened block inside) and
+frozen (nothing frozen) were not applicable. The markers in the rules that stock blocks also break
+were not judged. The IR drop assumes ideal supplies at the M9 pins, and SRAM timing and power rest
+on typical-only views. Flat timing of four instances at the chip was not run; the hold margin allows
+for the 4 to 6 ps by which flat timing on this kit has read hold inside a block worse. The two mutant survivors of the first full pass
+survive here too.
