@@ -49,10 +49,10 @@ step equivalence make THREADS="$threads" equiv-place CHECK_DATABASE=build/flow/f
 step own_checks make THREADS="$threads" own-checks CHECK_DATABASE=build/flow/final/classifier.odb
 
 # the routed design: slack, structure, constraints that reach every endpoint and match real paths, legal
-# macros and a connected grid. On 8 threads these took 5.5 minutes (slack 315 s, macros 165 s, grid 160 s),
-# and the routing check 16 minutes more, which would take the whole of CI past its 30-minute aim: unrouted
-# nets, opens and shorts are judged by the whole sign-off run of make signoff, and the router's own markers
-# by own_checks here
+# macros and a connected grid. On a clean checkout at 6 threads this step took 17 minutes, most of it the
+# timing audit behind constrained and exceptions, and the whole of CI 38 minutes, over its 30-minute aim.
+# The routing check would add 16 minutes more, so unrouted nets, opens and shorts are judged by the whole
+# sign-off run of make signoff, and the router's own markers by own_checks here
 step routed signoff_partial --only slack,structure,constrained,exceptions,macros,grid --out build/signoff/ci_routed
 
 if [ "$failed" -ne 0 ]; then
