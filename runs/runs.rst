@@ -461,3 +461,7 @@ were not judged. The IR drop assumes ideal supplies at the M9 pins, and SRAM tim
 on typical-only views. Flat timing of four instances at the chip was not run; the hold margin allows
 for the 4 to 6 ps by which flat timing on this kit has read hold inside a block worse. The two mutant survivors of the first full pass
 survive here too.
+
+The continuous integration steps (``.ci/run`` with an empty home folder) passed 9 of 9 on another
+clean checkout of commit ec770f6 at 6 threads, in 38 minutes, over the 30-minute aim: the routed step
+alone took 17 minutes, most of it the timing audit behind the constrained and exceptions checks.
