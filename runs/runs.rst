@@ -318,7 +318,10 @@ level to GDS in 4 minutes and gave SIGNOFF PASS (27 passed) in 44.5 minutes in a
 check passing. It wrote runs/signoff.csv, against which later whole runs are compared. The die area
 goal of the locked limits (161,680 to 161,700 um2) passed at 161,691 um2. Lock was not applicable in
 the clean checkout, faults and rebuilt had no entries yet at that commit, and record was written rather
-than compared.
+than compared. The table gives the worst slack of each mode and corner from that run's report.json
+(setup_slack_func_TT_ns and its kin). An earlier version of the table held typical and fast setup
+figures that came from no sign-off run (func +147.7 and +189.8 ps, shift +4875.7 and +5039.9 ps); the
+release run of ec770f6 read the same figures as below.
 
 .. list-table::
    :header-rows: 1
@@ -333,11 +336,11 @@ than compared.
      - +40.5
    * - func
      - TT
-     - +147.7
+     - +134.5
      - +25.6
    * - func
      - FF
-     - +189.8
+     - +165.9
      - +15.9
    * - shift
      - SS
@@ -345,11 +348,11 @@ than compared.
      - +40.5
    * - shift
      - TT
-     - +4875.7
+     - +4780.8
      - +25.6
    * - shift
      - FF
-     - +5039.9
+     - +4836.1
      - +15.9
 
 .. code-block:: text
