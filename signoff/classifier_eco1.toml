@@ -70,3 +70,27 @@ scheme = "qualified"
 from = ["u_ops.cmd_read_data"]
 to = ["u_apb.read_data"]
 reason = "read data held still while the acknowledge is high; the APB side loads it only on the synchronised acknowledge"
+
+# the change keeps the release's ports, pins, outline, clock trees and the place of every cell; the fill
+# that gave way to the new cells is not counted as a change
+[frozen]
+start = "$flow/final/classifier.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# the edit: 15 AND gates a counter for bits 1 to 15, an AO21 and a NOR3 for bit 0 (the event of the read's
+# own cycle, after the reset) and an inverter for the reset's polarity, a buffer for each counter, and the
+# table decode of one NOR3 and one NAND2 beside the command registers; 40 cells, with no repair cells
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# 40 new nets, and 39 that gain or lose a pin: the 32 next-state nets of the counter bits, the started and
+# three table register outputs, the two event pulses and the reset leaf; the router may take up to ten
+# neighbours again to clear spacing at the new pins
+[[goal]]
+figure = "nets_rerouted"
+max = 89
