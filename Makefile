@@ -20,12 +20,13 @@ include tools/tools.mk
 all: place
 
 # a stage is redone when the content of its inputs changes: each has a stamp file holding their sums,
-# rewritten only when a sum differs
+# rewritten only when a sum differs. The sums go to a file of each make's own first, because CI runs
+# makes side by side after the flow and a shared file would let one make remove it under another
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sums=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$sums && \
+	  if cmp -s $$$$sums $$@; then rm $$$$sums; else chmod 644 $$$$sums && mv $$$$sums $$@; fi
 endef
 
 # synthesis
