@@ -3,57 +3,125 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
+# thread budget
+total_threads=${CI_THREADS:-15}
+flow_threads=${FLOW_THREADS:-8}
+function_threads=$((total_threads - flow_threads - 3))
+if [ "$flow_threads" -lt 2 ] || [ "$function_threads" -lt 1 ]; then
+  echo "ci: CI_THREADS must exceed FLOW_THREADS by 4 or more, and FLOW_THREADS be 2 or more"
+  exit 1
+fi
+routing_threads=$(((flow_threads + 1) / 2))
+constrained_threads=$((flow_threads - routing_threads))
+
 log_dir=build/ci
 mkdir -p "$log_dir"
+rm -f "$log_dir"/*.status
+steps=()
+trap 'trap - INT TERM; kill 0' INT TERM
+
+# step NAME NEEDS AFTER COMMAND...: runs COMMAND into NAME.log once every step of NEEDS has passed and
+# every step of AFTER has ended, and writes NAME.status. AFTER hands over threads and folders, not data.
+# A step whose need failed is not run and counts as failed, because its make would rebuild the flow
+# beside the other steps
+step() {
+  local name=$1 needs=$2 after=$3
+  shift 3
+  steps+=("$name")
+  (
+    for other in ${needs//,/ } ${after//,/ }; do
+      until [ -f "$log_dir/$other.status" ]; do sleep 5; done
+    done
+    for other in ${needs//,/ }; do
+      if ! grep -q '^passed' "$log_dir/$other.status"; then
+        echo "not run, as $other failed" > "$log_dir/$name.log"
+        echo "failed 0" > "$log_dir/$name.status"
+        echo "ci: $name not run, as $other failed"
+        exit 0
+      fi
+    done
+    echo "ci: $name started at $SECONDS s"
+    local started=$SECONDS result=failed
+    "$@" > "$log_dir/$name.log" 2>&1 && result=passed
+    echo "$result $((SECONDS - started))" > "$log_dir/$name.status"
+    echo "ci: $name $result in $((SECONDS - started)) s"
+  ) &
+}
+
+# a sign-off run with --only or --early passes when its verdict is PARTIAL or OPEN
+signoff_partial() {
+  local cores=$1
+  shift
+  signoff run signoff/classifier.toml -j "$cores" "$@"
+}
+
+# At CI_THREADS=15 and FLOW_THREADS=8, the model tests (1 thread) and the function step (4) run beside
+# place and flow (8), and floorplan (1) and early (2) on the placed design. After the flow, its 8 threads
+# go to routing (4) and constrained (4), the function step's 4 to routed, the floorplan step's one to
+# rules, equivalence and own_checks in turn, and the early step's 2 to eco and eco_equivalence.
+# The serial run of the earlier 9 steps on a clean checkout at 6 threads took 38 minutes: model 5 s,
+# function 438 s, flow 285 s, floorplan 106 s, early 163 s, rules 148 s, equivalence 14 s, own_checks
+# 89 s, and the routed groups without routing 1020 s. The routing check alone took 16 minutes. This
+# graph has not yet been timed on a clean checkout at 15 threads.
+
+step model "" "" python3 -m pytest -q tests/model
+step function "" "" signoff_partial "$function_threads" --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_function
+
+# layout at full size: placement, then detailed routing, the final database and views
+step place "" "" make THREADS="$flow_threads" place
+step flow place "" make THREADS="$flow_threads" final gds views
+
+# placed design against the floorplan and scan targets, and constraints before routing
+step floorplan place "" make THREADS=1 check-floorplan check-floorplan-bad
+step early place model signoff_partial 2 --early build/flow/place/classifier.def --out build/signoff/ci_early
+
+# routed design: every net routed with no open or short, slack, structure, constraints that reach every
+# endpoint and match real paths, legal macros and a connected grid
+step routing flow "" signoff_partial "$routing_threads" --only routing --out build/signoff/ci_routing
+step constrained flow "" signoff_partial "$constrained_threads" --only constrained,exceptions \
+  --out build/signoff/ci_constrained
+step routed flow function signoff_partial "$function_threads" --only slack,structure,macros,grid \
+  --out build/signoff/ci_routed
+
+# routed design: manufacturability rules, equivalence to the RTL, own checks. own_checks comes after
+# equivalence, which writes the routed netlist that both read, and after floorplan, whose log it rewrites
+step rules flow floorplan make THREADS=1 check-rules check-rules-bad
+step equivalence flow rules make THREADS=1 equiv-place CHECK_DATABASE=build/flow/final/classifier.odb
+step own_checks flow equivalence make THREADS=1 own-checks CHECK_DATABASE=build/flow/final/classifier.odb
+
+# scripted change of the routed design and its proof against the patched RTL
+step eco flow early make THREADS=2 eco1
+step eco_equivalence eco "" make THREADS=2 eco1-equiv
+
+wait
+
+# a step that left no status was stopped from outside
+status_of() {
+  cat "$log_dir/$1.status" 2>/dev/null || echo "failed 0"
+}
+
 passed=0
 failed=0
 failures=()
-
-step() {
-  local name=$1
-  shift
-  local started=$SECONDS
-  if "$@" > "$log_dir/$name.log" 2>&1; then
+for name in "${steps[@]}"; do
+  read -r result seconds < <(status_of "$name")
+  if [ "$result" = passed ]; then
     passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - started)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "ci: $name FAILED in $((SECONDS - started)) s, last lines of $log_dir/$name.log:"
+    echo "ci: $name FAILED, last lines of $log_dir/$name.log:"
     tail -25 "$log_dir/$name.log" | sed 's/^/  /'
   fi
-}
+done
 
-# a sign-off run with --only passes when its verdict is PARTIAL or OPEN
-signoff_partial() {
-  signoff run signoff/classifier.toml -j "$threads" "$@"
-}
-
-# reference model
-step model python3 -m pytest -q tests/model
-
-# testbench, coverage and mutants on the RTL
-step function signoff_partial --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-
-# layout at full size through detailed routing, and the final database
-step flow make THREADS="$threads" final gds views
-
-# placed design against the floorplan and scan targets, and constraints before routing
-step floorplan make THREADS="$threads" check-floorplan check-floorplan-bad
-step early signoff_partial --early build/flow/place/classifier.def --out build/signoff/ci_early
-
-# routed design: manufacturability rules, equivalence to the RTL, own checks
-step rules make THREADS="$threads" check-rules check-rules-bad
-step equivalence make THREADS="$threads" equiv-place CHECK_DATABASE=build/flow/final/classifier.odb
-step own_checks make THREADS="$threads" own-checks CHECK_DATABASE=build/flow/final/classifier.odb
-
-# the routed design: slack, structure, constraints that reach every endpoint and match real paths, legal
-# macros and a connected grid. On a clean checkout at 6 threads this step took 17 minutes, most of it the
-# timing audit behind constrained and exceptions, and the whole of CI 38 minutes, over its 30-minute aim.
-# The routing check would add 16 minutes more, so unrouted nets, opens and shorts are judged by the whole
-# sign-off run of make signoff, and the router's own markers by own_checks here
-step routed signoff_partial --only slack,structure,constrained,exceptions,macros,grid --out build/signoff/ci_routed
+echo "ci: times"
+for name in "${steps[@]}"; do
+  read -r result seconds < <(status_of "$name")
+  printf 'ci:   %-16s %-7s %5d s\n' "$name" "$result" "$seconds"
+done
+printf 'ci:   %-16s %-7s %5d s\n' whole "" "$SECONDS"
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
