@@ -465,3 +465,108 @@ survive here too.
 The continuous integration steps (``.ci/run`` with an empty home folder) passed 9 of 9 on another
 clean checkout of commit ec770f6 at 6 threads, in 38 minutes, over the 30-minute aim: the routed step
 alone took 17 minutes, most of it the timing audit behind the constrained and exceptions checks.
+
+Continuous integration side by side
+-----------------------------------
+
+The routed step of CI had left the routing check to the whole sign-off run, so an unrouted net, an
+open or a short did not fail CI. The steps now run side by side wherever one does not need another,
+and the routing check is a sign-off run of its own beside constrained and exceptions and the other
+routed groups. The flow keeps the 8 threads of ``make signoff``, so CI judges the same routed
+database, and the other steps share the 7 threads left of 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Needs
+     - Starts after
+     - Threads
+   * - model, function
+     - nothing
+     - the start
+     - 1, 4
+   * - place
+     - nothing
+     - the start
+     - 8
+   * - flow
+     - place
+     - place
+     - 8
+   * - floorplan, early
+     - place
+     - place, and model for early
+     - 1, 2
+   * - routing, constrained
+     - flow
+     - flow
+     - 4, 4
+   * - routed (slack, structure, macros, grid)
+     - flow
+     - function
+     - 4
+   * - rules, then equivalence, then own_checks
+     - flow
+     - floorplan, each after the one before
+     - 1
+   * - eco, then eco_equivalence
+     - flow, then eco
+     - early
+     - 2
+
+A step whose need failed is not run and counts as failed, because its make would otherwise rebuild the
+flow beside the other steps. Makes now run side by side on one build, so each writes the sums of a
+stage stamp to a file of its own before it replaces the stamp.
+
+A trial of the script ran in a working checkout whose flow and views were copied from an earlier build
+of the same sources, with an empty home folder and the budget scaled down to 6 threads (CI_THREADS=6,
+FLOW_THREADS=2): function at 1 thread, routing, constrained and routed at 1 each, the rest as above.
+The first steps took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - model
+     - passed
+     - 4
+   * - place
+     - passed, nothing rebuilt
+     - 1
+   * - flow
+     - passed, timing views rebuilt
+     - 133
+   * - floorplan
+     - passed
+     - 109
+   * - early
+     - passed
+     - 361
+   * - rules
+     - passed
+     - 153
+   * - equivalence
+     - passed
+     - 27
+   * - own_checks
+     - passed
+     - 114
+   * - eco, eco_equivalence
+     - failed, the targets do not exist yet
+     - 1, not run
+
+The failed eco step printed its last lines, and eco_equivalence was counted as failed without running.
+The trial was stopped after 9 minutes, with function, routing and constrained still running at one
+thread each and routed waiting for function, so the final count of that trial was not printed. A
+second trial, with the steps' commands replaced by short stand-ins and one failing make target,
+printed the failed steps' last lines, every step's time and ``12 passed, 2 failed``. The CI steps' own
+processes held at most 5.4 GB from its sixth minute on, when that was first sampled.
+
+Not yet measured: the whole of CI at 15 threads on a clean checkout, the time of each step in it, and
+its peak memory with three routed sign-off runs of 4 threads side by side. The longest chain is place
+and flow, then the longest of the three routed runs. In the serial run at 6 threads the flow took under
+5 minutes, routing 16 and the other routed groups together 17; how each routed run scales at 4 threads,
+beside the others, is not known, so whether the whole stays under 30 minutes is open.
