@@ -206,17 +206,21 @@ ci:
 .PHONY: views
 views: views-lef views-timing clock-insertion
 
-# the level from its sources to GDS and its views, then the whole sign-off run and the own checks of the routed design;
+# both releases from their sources to GDS and views: release 1.0 and the change of release 1.1 on its routed
+# database, then the whole sign-off run of each configuration and the own checks of each routed database;
 # every part runs, and any failure fails the target
 SIGNOFF_DIR ?= build/signoff/classifier
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	$(MAKE) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) final gds views
+	$(MAKE) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) final gds views eco1
 	@status=0; \
 	signoff run signoff/classifier.toml -j $(THREADS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) check-rules || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) own-checks \
 	  CHECK_DATABASE=$(FINAL_DIR)/$(DESIGN).odb || status=1; \
+	signoff run signoff/classifier_eco1.toml -j $(THREADS) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_DIR) \
+	  $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) eco1-own-checks || status=1; \
 	exit $$status
