@@ -43,6 +43,7 @@ proc slack_text {slack} {
 }
 
 # block timing of the same session that wrote the model
+set driven {}
 foreach line [split [read_text $::env(PORT_TIMING)] \n] {
   switch -- [lindex $line 0] {
     reference {
@@ -52,6 +53,10 @@ foreach line [split [read_text $::env(PORT_TIMING)] \n] {
     port {
       lassign $line - name direction setup hold setup_credit hold_credit
       set block($name) [list $direction $setup $hold $setup_credit $hold_credit]
+    }
+    driven {
+      lassign $line - driver name rise fall
+      dict set driven $driver $name [list $rise $fall]
     }
     "" {}
     default {
@@ -193,3 +198,33 @@ if {!$failures && ![llength $budgeted]} {
   failure "no port budget in the constraints"
 }
 if {$failures} finish
+
+# hold slack of each data input at the model's pins, rising and falling, at the ideal edge and then behind
+# each driver, which must be a buffer or inverter of the kit
+proc model_hold_slacks {drivers} {
+  global platform vt_flavours corner clock_ports
+  foreach vt $vt_flavours {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set slacks {}
+  foreach driver $drivers {
+    if {$driver ne "ideal"} {
+      if {![llength [get_lib_cells -quiet */$driver]]} {
+        failure "no driver $driver among the kit's buffers and inverters"
+        finish
+      }
+      set_driving_cell -lib_cell $driver -pin Y $inputs
+    }
+    foreach port $inputs {
+      dict set slacks $driver [get_full_name $port] \
+        [list [get_property $port slack_min_rise] [get_property $port slack_min_fall]]
+    }
+  }
+  return $slacks
+}

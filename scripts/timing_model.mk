@@ -10,25 +10,48 @@ TIMING_VIEWS := $(TIMING_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$
 TIMING_CHECK_DIR := $(CHECKS_DIR)/timing_model
 BAD_TIMING_MODEL := tests/cases/timing_model
 
+# drivers behind which the input hold of the models must be no kinder than the block's own: empty for the
+# release 1.0 models, kit for release 1.1, or a list of buffers and inverters of the kit. kit takes every
+# buffer and inverter of the three flavours but the sub-unit drives, which the platform bars.
+MODEL_HOLD_DRIVERS ?=
+KIT_DRIVER_CELLS := INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13 CKINVDCx5p33 CKINVDCx6p67 CKINVDCx8 \
+	CKINVDCx9p33 CKINVDCx10 CKINVDCx11 CKINVDCx12 CKINVDCx14 CKINVDCx16 CKINVDCx20 BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 \
+	BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+HOLD_DRIVERS := $(strip $(if $(filter kit,$(MODEL_HOLD_DRIVERS)), \
+	$(foreach flavour,R L SL,$(addsuffix _ASAP7_75t_$(flavour),$(KIT_DRIVER_CELLS))),$(MODEL_HOLD_DRIVERS)))
+
 .PHONY: views-timing views-timing-commit check-timing-model check-timing-model-bad
 
 views-timing: $(TIMING_VIEWS)
 
 # one session a mode and corner, with only that corner's libraries loaded; beside the model it leaves the
-# constraints as resolved there and the block's timing at the ports, and the functional session the SPEF
+# constraints as resolved there and the block's timing at the ports, and the functional session the SPEF.
+# With hold drivers the session writes the model into the work folder and its input hold arcs are raised
+# in a second step.
 # $(1) mode, $(2) corner
 define timing_model_session
 $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib $(VIEW_WORK)/$(DESIGN)_$(1)_$(2).sdc $(VIEW_WORK)/$(DESIGN)_$(1)_$(2).txt \
   $(if $(filter func,$(1)),$(VIEWS_DIR)/$(DESIGN)_$(2).spef) &: $(FINAL_DIR)/$(DESIGN).odb scripts/write_timing_model.tcl \
-  constraints/$(DESIGN)_$(1).sdc flow/settings.tcl
+  constraints/$(DESIGN)_$(1).sdc flow/settings.tcl $(if $(HOLD_DRIVERS),scripts/model_hold_margin.tcl scripts/model_cell.tcl)
 	@mkdir -p $(VIEW_WORK)
-	@MODE=$(1) CORNER=$(2) THREADS=$(THREADS) LIBERTY=$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib \
+	@MODE=$(1) CORNER=$(2) THREADS=$(THREADS) \
+	  LIBERTY=$(if $(HOLD_DRIVERS),$(VIEW_WORK)/$(DESIGN)_$(1)_$(2)_written.lib,$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib) \
 	  CONSTRAINTS=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).sdc PORT_TIMING=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).txt \
-	  $(if $(filter func,$(1)),SPEF=$(VIEWS_DIR)/$(DESIGN)_$(2).spef) \
+	  $(if $(filter func,$(1)),SPEF=$(VIEWS_DIR)/$(DESIGN)_$(2).spef) $(if $(HOLD_DRIVERS),HOLD_DRIVERS="$(HOLD_DRIVERS)") \
 	  $$(call read_database,scripts/write_timing_model.tcl,$(FINAL_DIR)/$(DESIGN).odb,$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).log) || \
 	  { tail -5 $(VIEW_WORK)/$(DESIGN)_$(1)_$(2).log; exit 1; }
+	$(if $(HOLD_DRIVERS),@$(call model_hold_margin,$(1),$(2)))
 	@echo "views-timing: $(DESIGN)_$(1)_$(2).lib"
 endef
+
+# $(1) mode, $(2) corner
+model_hold_margin = MODE=$(1) CORNER=$(2) LIBERTY=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2)_written.lib \
+	OUTPUT=$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib CONSTRAINTS=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).sdc \
+	PORT_TIMING=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).txt WRAPPER=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2)_top.v \
+	HOLD_DRIVERS="$(HOLD_DRIVERS)" sta -exit -no_init -threads $(THREADS) scripts/model_hold_margin.tcl \
+	> $(VIEW_WORK)/$(DESIGN)_$(1)_$(2)_hold.log 2>&1; status=$$$$?; \
+	grep '^model_hold_margin' $(VIEW_WORK)/$(DESIGN)_$(1)_$(2)_hold.log || tail -5 $(VIEW_WORK)/$(DESIGN)_$(1)_$(2)_hold.log; \
+	exit $$$$status
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model_session,$(mode),$(corner)))))
 
 # the constraints of each mode as the slow session resolved them, and the netlist without physical cells

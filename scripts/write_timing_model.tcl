@@ -100,3 +100,32 @@ set model $::env(LIBERTY).new
 write_timing_model -library_name classifier_${mode}_$corner -cell_name $design $model
 restamp $model "/* generated from the routed database by make views-timing: mode $mode, corner $corner */"
 file rename -force $model $::env(LIBERTY)
+
+# for release 1.1, the hold slack of each data input, rising and falling, at the ideal edge and behind each
+# driver that the chip may use, with the resistance of the port wire in the extracted net
+if {[info exists ::env(HOLD_DRIVERS)]} {
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend data_inputs $port
+    }
+  }
+  set sta_crpr_enabled 0
+  set lines {}
+  foreach driver [list ideal {*}$::env(HOLD_DRIVERS)] {
+    if {$driver ne "ideal"} {
+      if {![llength [get_lib_cells -quiet */$driver]]} {
+        error "write_timing_model: no driver $driver in the kit"
+      }
+      set_driving_cell -lib_cell $driver -pin Y $data_inputs
+    }
+    foreach port $data_inputs {
+      lappend lines [list driven $driver [get_full_name $port] [get_property $port slack_min_rise] \
+        [get_property $port slack_min_fall]]
+    }
+  }
+  set file [open $::env(PORT_TIMING) a]
+  puts $file [join $lines \n]
+  close $file
+}
