@@ -20,7 +20,7 @@ KIT_DRIVER_CELLS := INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13 CKIN
 HOLD_DRIVERS := $(strip $(if $(filter kit,$(MODEL_HOLD_DRIVERS)), \
 	$(foreach flavour,R L SL,$(addsuffix _ASAP7_75t_$(flavour),$(KIT_DRIVER_CELLS))),$(MODEL_HOLD_DRIVERS)))
 
-.PHONY: views-timing views-timing-commit check-timing-model check-timing-model-bad
+.PHONY: views-timing views-timing-commit check-timing-model check-timing-model-bad check-timing-model-bad-hold
 
 views-timing: $(TIMING_VIEWS)
 
@@ -82,7 +82,7 @@ endef
 
 # $(1) mode, $(2) corner, $(3) model, $(4) log and wrapper, without extension
 check_timing_model = MODE=$(1) CORNER=$(2) LIBERTY=$(3) CONSTRAINTS=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).sdc \
-	PORT_TIMING=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).txt WRAPPER=$(4)_top.v \
+	PORT_TIMING=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).txt WRAPPER=$(4)_top.v $(if $(HOLD_DRIVERS),HOLD_DRIVERS="$(HOLD_DRIVERS)") \
 	sta -exit -no_init -threads $(THREADS) scripts/check_timing_model.tcl > $(4).log 2>&1
 
 check-timing-model:
@@ -96,7 +96,7 @@ check-timing-model:
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "check_timing_model: PASS"; else echo "check_timing_model: FAIL"; exit 1; fi
 
-check-timing-model-bad:
+check-timing-model-bad: $(if $(HOLD_DRIVERS),check-timing-model-bad-hold)
 	$(timing_views_current)
 	@rm -rf $(TIMING_CHECK_DIR)/bad && mkdir -p $(TIMING_CHECK_DIR)/bad
 	awk -f $(BAD_TIMING_MODEL)/late_output.awk $(VIEWS_DIR)/$(DESIGN)_func_SS.lib > $(TIMING_CHECK_DIR)/bad/late_output.lib
@@ -108,3 +108,17 @@ check-timing-model-bad:
 	  grep -qxF "$$line" $(TIMING_CHECK_DIR)/bad/late_output.log || { echo "check-timing-model-bad: missing: $$line"; exit 1; }; \
 	done < $(BAD_TIMING_MODEL)/expected.txt
 	@echo "check-timing-model-bad: failed as expected"
+
+check-timing-model-bad-hold:
+	@[ -n "$(HOLD_DRIVERS)" ] || { echo "$@: the hold rule holds release 1.1 models, set MODEL_HOLD_DRIVERS"; exit 1; }
+	$(timing_views_current)
+	@rm -rf $(TIMING_CHECK_DIR)/bad_hold && mkdir -p $(TIMING_CHECK_DIR)/bad_hold
+	awk -f $(BAD_TIMING_MODEL)/kind_hold.awk $(VIEWS_DIR)/$(DESIGN)_func_FF.lib > $(TIMING_CHECK_DIR)/bad_hold/kind_hold.lib
+	@! cmp -s $(VIEWS_DIR)/$(DESIGN)_func_FF.lib $(TIMING_CHECK_DIR)/bad_hold/kind_hold.lib || \
+	  { echo "$@: the model was not changed"; exit 1; }
+	@if $(call check_timing_model,func,FF,$(TIMING_CHECK_DIR)/bad_hold/kind_hold.lib,$(TIMING_CHECK_DIR)/bad_hold/kind_hold); then \
+	  echo "$@: the check passed an input hold arc 10 ps kinder"; exit 1; fi
+	@while read -r line; do \
+	  grep -qxF "$$line" $(TIMING_CHECK_DIR)/bad_hold/kind_hold.log || { echo "$@: missing: $$line"; exit 1; }; \
+	done < $(BAD_TIMING_MODEL)/kind_hold.txt
+	@echo "$@: failed as expected"
