@@ -77,14 +77,70 @@ instance, or clock-to-output reads about 5% optimistic. The models leave out the
 paths inside the block and its crossing exceptions, the resets' delay bound (written as recovery
 checks without removal), every arc of ``scan_en`` (held constant in both modes), the credit for the
 common clock path across the block's pins (the model is up to 43.2 ps more pessimistic than the
-block's own timing at a few SS outputs), the resistance of the port wires (lumped as capacitance, which
-reads input hold up to about 9 ps optimistic with a strong driver), noise and coupling, and power.
+block's own timing at a few SS outputs), the resistance of the port wires (lumped as capacitance, see
+`Input hold of the timing models`_), noise and coupling, and power.
 ``make check-timing-model`` reads each model under the port budgets and holds every port within
 5 ps of the block's own timing with that credit left out; the worst difference was 1.0 ps.
 
 The SS and FF SPEF files come from the kit's single extraction rule file, so they hold the same
 capacitance on every net. The resolved constraints of each mode were written in the SS session and
 name that session's reference registers.
+
+Input hold of the timing models
+-------------------------------
+
+A model holds each port wire as pin capacitance only, so behind a real driver the chip's timer
+sees another driver delay and pin transition than the block's own timing, which has the wire's
+resistance. As measured below, the release 1.0 models then read input hold up to 9.8 ps kinder than the
+block. At an ideal edge the two agree.
+
+Release 1.1 assumes that the chip drives every data input of the block with an ideal edge or with a
+buffer or inverter of the kit: every ``INVx``, ``CKINVDCx`` and ``BUFx`` cell from ``INVx1`` to
+``BUFx24`` in the R, L and SL flavours, 93 cells, without the sub-unit drives that the platform bars.
+The strongest of them is ``BUFx24_ASAP7_75t_SL``, and the ideal edge stands for any stronger driver.
+The strongest driver alone would not bound the error, which is largest behind the weaker drives
+(``INVx1`` to ``INVx4`` and ``BUFx2`` to ``BUFx4f``) and about half as large behind
+``BUFx24_ASAP7_75t_SL``, so every drive is taken.
+
+In the release 1.1 models, each hold table of every timed input is raised by a constant, separately for
+rising and falling data. The constant is the most by which the model's hold slack exceeds the block's
+at the ideal edge or behind any of the 93 drivers, rounded up to the next 0.01 ps. Setup arcs,
+outputs and clock pins are the same as in release 1.0. The models are written by ``make views-timing
+MODEL_HOLD_DRIVERS=kit``. Without the variable the target writes the release 1.0 models, byte for byte as
+committed.
+
+``make check-timing-model MODEL_HOLD_DRIVERS=kit`` reads each model at the ideal edge and then behind
+each of the 93 drivers. For every input, rising and falling, the model's hold slack must be no larger
+than the block's own slack behind the same driver (tolerance 0.0 ps), and at most 5 ps below it behind
+the closest driver. Setup and the outputs keep the 5 ps tolerance on both sides. With the variable,
+``make check-timing-model-bad`` also lowers every hold table of ``key_valid`` in the func FF model by
+10 ps and requires the check to fail on that input.
+
+The figures below are the largest excess of the model's input hold slack over the block's, over all
+inputs and both transitions. They come from ``make views-timing check-timing-model
+MODEL_HOLD_DRIVERS=kit`` on the release 1.0 routed database, the same database from which the release 1.0
+models are rebuilt byte for byte. Each single-driver row is the check run with that driver alone, and
+the ideal-edge row the same sessions read with no driver. The two modes give the same figures.
+
+=================================  =====================  =====================
+Driver                             Release 1.0, SS / FF   Release 1.1, SS / FF
+=================================  =====================  =====================
+Ideal edge                         +0.0 / +0.0 ps         -0.0 / -0.0 ps
+``BUFx4_ASAP7_75t_R`` (budgets)    +8.60 / +5.66 ps       -0.00 / -0.00 ps
+``BUFx24_ASAP7_75t_SL``            +4.90 / +2.82 ps       -0.03 / -0.02 ps
+Worst of all 93 drivers            +9.80 / +7.75 ps       -0.00 / -0.00 ps
+=================================  =====================  =====================
+
+With the release 1.0 models, all 755 timed inputs read kinder than the block behind some driver, the
+most at ``apb_pstrb[1]`` with falling data behind ``INVx2_ASAP7_75t_SL`` (SS) and
+``INVx2_ASAP7_75t_R`` (FF). In release 1.1 the largest raise is 9.81 ps at SS and 7.75 ps at FF, on
+the same input, and behind the closest driver every input is within 0.01 ps of the block. The cost is
+pessimism elsewhere. At the ideal edge the release 1.1 models read input hold up to 9.8 ps (SS) and
+7.6 ps (FF) below the block. Setup is left as it is, and behind 16 of the drivers, sampled from
+``INVx1_ASAP7_75t_R`` to ``BUFx24_ASAP7_75t_SL``, it read up to 10.9 ps pessimistic in both releases.
+
+Inputs driven directly by other cells, such as a register output or a logic gate, were not checked.
+The clock ports carry no driver in either release.
 
 Pins
 ----
