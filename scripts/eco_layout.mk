@@ -6,6 +6,7 @@ ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_DATABASE := $(ECO_FINAL_DIR)/$(DESIGN).odb
 ECO_VIEWS := views/1.1
 ECO_SIGNOFF_DIR ?= build/signoff/classifier-eco1
+ECO_VIEW_SETTINGS := MODEL_HOLD_DRIVERS=kit
 ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_DATABASE) FLOW_DIR=$(ECO_DIR) THREADS=$(THREADS) \
 	RTL_FILES="$(ECO_RTL_FILES)" CHECKS_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views \
 	ROUTE_DATABASE=$(ECO_DATABASE) CHECK_DATABASE=$(ECO_DATABASE) $(ECO_VIEW_SETTINGS)
@@ -39,6 +40,10 @@ eco1-equiv: eco1-synth eco1-layout
 
 eco1-own-checks: eco1-synth eco1-layout
 	$(ECO_MAKE) eco1-own-checks-run
+
+# any target of the sub-make on the change as built, for the sign-off command's faults
+eco1-run-%:
+	$(ECO_MAKE) $*
 
 # the committed views of release 1.1, which its sign-off run compares with the ones just built
 eco1-views-commit:

@@ -94,3 +94,27 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 89
+
+[[rebuilt]]
+committed = "views/1.1/classifier.lef"
+built = "$eco/views/classifier.lef"
+
+[[rebuilt]]
+committed = "views/1.1/classifier_*.lib"
+built = "$eco/views/classifier_*.lib"
+
+# bad inputs of the own checks on the changed database, planted after the stage that wrote the file and run
+# on one thread; $eco must stay a relative path, or a plant writes into the real build
+[[fault]]
+name = "kind_input_hold"
+build = "awk -f tests/cases/timing_model/kind_hold.awk $eco/views/classifier_func_FF.lib > $eco/views/kind_hold.lib && mv $eco/views/kind_hold.lib $eco/views/classifier_func_FF.lib"
+command = "make eco1-run-check-timing-model ECO_DIR=$eco THREADS=1"
+says = "check_timing_model: func FF: key_valid hold slack kinder than the block's"
+needs = ["$eco/final/*.odb", "$eco/views/classifier_*.lib", "$eco/views/work/classifier_*"]
+
+[[fault]]
+name = "eco_equiv_one_gate"
+build = "make eco1-run-$eco/checks/final/classifier.v ECO_DIR=$eco THREADS=1 && sed -i -f tests/cases/equiv/one_gate.sed $eco/checks/final/classifier.v"
+command = "make eco1-run-equiv-place ECO_DIR=$eco THREADS=1"
+says = "equiv-place] Error 1"
+needs = ["$eco/final/*.odb", "$eco/synth/classifier.v", "$eco/synth/stages/*"]
