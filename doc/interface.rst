@@ -453,9 +453,15 @@ to ``RDATA0`` (bucket). A read of table 5 returns the counters in ``RDATA0`` (bi
 count, bits 31:16 malformed count) and zeros in the rest. A write command leaves ``RDATAn``
 unchanged. ``RDATAn`` are updated as the ``COMMAND`` transfer ends.
 
-The counters are 16 bits, stop at 65535, and clear on core reset. The parity-error count
-increments for every result with the parity-error bit set. The malformed count increments for every
-key whose walk ended on a malformed leaf or on a node at level 4.
+The counters are 16 bits and stop at 65535. The parity-error count increments for every result
+with the parity-error bit set. The malformed count increments for every key whose walk ended on a
+malformed leaf or on a node at level 4. Both counters clear on core reset.
+
+From release 1.1 on, a read of table 5 also clears both counters, in the same cycle in which it
+samples them, so each read returns the events since the previous read or core reset. An event in that
+cycle is counted in the new period, so its counter restarts at 1. No event is lost or counted twice
+between two reads. A counter that has stopped at 65535 clears on a read in the same way. Release 1.0
+left the counters unchanged on a read, so they cleared only on core reset.
 
 Ordering against lookups
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,7 +472,7 @@ that entered after it, and never half of a write. A command enters after its ``C
 starts and before it ends: a key accepted before the transfer's setup phase sees the old entry, a
 key accepted after the transfer ends sees the new one, and a key accepted in between sees either.
 The counters are read when the command reaches the core, so results that leave around a table 5
-read may or may not be counted in it.
+read may be counted in it or in the next read, and each is counted in one of them.
 
 Only one command is in progress at a time, because the ``COMMAND`` transfer holds the bus. The core
 takes its own copy of ``ENTRYn`` and ``TARGET`` when the command starts, so a later write to them
