@@ -194,6 +194,7 @@ include scripts/picture.mk
 include scripts/abstract.mk
 include scripts/timing_model.mk
 include scripts/integration.mk
+include scripts/eco_sources.mk
 
 # continuous integration: every step of scripts/ci.sh, with a closing count
 .PHONY: ci
