@@ -70,3 +70,20 @@ scheme = "qualified"
 from = ["u_ops.cmd_read_data"]
 to = ["u_apb.read_data"]
 reason = "read data held still while the acknowledge is high; the APB side loads it only on the synchronised acknowledge"
+
+# the counters' clear on read
+[[fault]]
+patch = "eco/eco1/faults/perr_same_cycle_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/malformed_same_cycle_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/perr_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/malformed_saturated_kept.patch"
+fails = "bench"
