@@ -118,3 +118,20 @@ build = "make eco1-run-$eco/checks/final/classifier.v ECO_DIR=$eco THREADS=1 && 
 command = "make eco1-run-equiv-place ECO_DIR=$eco THREADS=1"
 says = "equiv-place] Error 1"
 needs = ["$eco/final/*.odb", "$eco/synth/classifier.v", "$eco/synth/stages/*"]
+
+# the counters' clear on read
+[[fault]]
+patch = "eco/eco1/faults/perr_same_cycle_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/malformed_same_cycle_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/perr_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/malformed_saturated_kept.patch"
+fails = "bench"
