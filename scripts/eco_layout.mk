@@ -11,8 +11,8 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_DATABASE) FLOW_DIR=$(ECO_DIR) T
 	RTL_FILES="$(ECO_RTL_FILES)" CHECKS_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views \
 	ROUTE_DATABASE=$(ECO_DATABASE) CHECK_DATABASE=$(ECO_DATABASE) $(ECO_VIEW_SETTINGS)
 
-# own checks of the changed database; the floorplan check reads its routed DEF, since the change has no
-# placement stage of its own
+# own checks of the changed database; the floorplan check reads its placement without the wiring, since
+# the change has no placement stage of its own
 ECO_OWN_CHECKS := check-rules eco1-check-floorplan check-route-markers check-scan check-slvt check-skew \
 	eco1-check-four-state equiv-place check-abstract check-timing-model
 
@@ -62,7 +62,9 @@ eco1-own-checks-run:
 
 eco1-check-floorplan:
 	@mkdir -p $(CHECKS_DIR)
-	@DEF=$(FINAL_DEF) openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan.log 2>&1; \
+	@PLACED_DEF=$(CHECKS_DIR)/placed.def $(call read_database,scripts/write_placed_def.tcl,$(CHECK_DATABASE),$(CHECKS_DIR)/placed_def.log) || \
+	  { tail -5 $(CHECKS_DIR)/placed_def.log; exit 1; }
+	@DEF=$(CHECKS_DIR)/placed.def openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan.log 2>&1; \
 	  status=$$?; grep '^check_floorplan' $(CHECKS_DIR)/floorplan.log || tail -5 $(CHECKS_DIR)/floorplan.log; \
 	  [ $$status -eq 0 ] && grep -qx 'check_floorplan: PASS' $(CHECKS_DIR)/floorplan.log
 
