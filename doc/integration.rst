@@ -13,6 +13,43 @@ Unless a figure names another source, it comes from the clean-checkout run of co
 clock-insertion`` on that run's routed database. The release run of commit ec770f6 (``make signoff SIGNOFF_FLAGS=--release``)
 rebuilt the same routed database byte for byte, so the figures hold for release 1.0.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one function: a read of table 5 now clears the parity-error and malformed
+counters in the cycle in which it samples them ("Chabahar-CLS interface specification", section
+Commands). Software that polls the counters adds up the counts it reads. In release 1.0 the counters
+cleared only on core reset. Ports, command timing and every other function are as in release 1.0.
+
+The layout of release 1.1 is that of release 1.0 with 40 cells added in place of fill beside the
+counters and 81 nets routed again. No released cell moved, and the outline, pins, supply pins, clock
+trees and reserved tracks are those of release 1.0. The abstract ``views/1.1/classifier.lef`` is
+byte for byte ``views/classifier.lef``, and ``make check-rules`` found every reserved track clear on the
+changed database.
+
+The timing models ``views/1.1/classifier_<mode>_<corner>.lib`` differ from release 1.0 in two ways.
+Their input hold arcs are raised so that they are never kinder than the block, as described in `Input
+hold of the timing models`_, by up to 9.81 ps at SS and 7.75 ps at FF. The other arcs move by the
+change's wiring, by at most 0.05 ps, and the minimum period of ``core_clk`` at SS by 0.33 ps. The
+model area grows by 3.66 um2, the 40 new cells. ``python3 scripts/compare_views.py views views/1.1``
+lists the changes of each model:
+
+.. code-block:: text
+
+   compare_views: classifier.lef: 0 of 17918 lines differ
+   compare_views: classifier_func_SS.lib: area: 1 arcs changed, largest change +3.66 at cell (area)
+   compare_views: classifier_func_SS.lib: hold_rising: 1510 arcs changed, largest change +9.81 at apb_pstrb[1] (fall_constraint)
+   compare_views: classifier_func_SS.lib: max_clock_tree_path: 1 arcs changed, largest change +0.01 at bus_clk (cell_rise)
+   compare_views: classifier_func_SS.lib: min_pulse_width: 1 arcs changed, largest change +0.02 at core_clk (fall_constraint)
+   compare_views: classifier_func_SS.lib: minimum_period: 4 arcs changed, largest change +0.33 at core_clk (fall_constraint)
+   compare_views: classifier_func_SS.lib: rising_edge: 796 arcs changed, largest change +0.05 at scan_out[4] (cell_fall)
+   compare_views: classifier_func_SS.lib: setup_rising: 1062 arcs changed, largest change -0.05 at pbus_in[295] (fall_constraint)
+
+The models of the shift mode change in the same way, and those of the FF corner by at most 0.03 ps
+outside the hold arcs. The figures of this manual that come from release 1.0 hold for release 1.1
+unless this section says otherwise: the clock insertion report is the same to its last digit, and setup
+and hold slack at sign-off are the same (+34.4 ps at SS, +15.9 ps at FF).
+
 Views
 -----
 
@@ -49,7 +86,10 @@ layout and the views, then runs the whole sign-off run and the project's own che
      - Constraints of each mode, resolved, without driving cells
      - ``make views-timing``
 
-The LEF and the Liberty models are committed to ``views/`` and are rebuilt into ``build/views/``.
+The table gives the views of release 1.0. The LEF and the Liberty models are committed to ``views/``
+and are rebuilt into ``build/views/``. ``make eco1`` builds the same views of release 1.1 from its
+changed database into ``build/eco1/views/``, with the GDS in ``build/eco1/final/classifier.gds``, and
+its abstract and models are committed to ``views/1.1/``.
 
 The abstract is written from the routed database by the project's own script, because OpenROAD's
 abstract writer merged the reserved tracks into one solid obstruction. Its header states the

@@ -469,6 +469,87 @@ The continuous integration steps (``.ci/run`` with an empty home folder) passed 
 clean checkout of commit ec770f6 at 6 threads, in 38 minutes, over the 30-minute aim: the routed step
 alone took 17 minutes, most of it the timing audit behind the constrained and exceptions checks.
 
+Release 1.1 change: counters clear on read
+------------------------------------------
+
+The change is made on the routed database of release 1.0 by ``flow/eco_counters.tcl`` (``make
+eco1-layout``), which finds the counter, command, event and reset synchroniser registers by name and
+adds the next-state logic of the clear in front of the 32 counter flops. The patched RTL is
+synthesised only as the reference of the proof and of the sign-off run's equivalence check.
+
+The first edit decoded the table 5 read in one NAND2x2 beside each counter and ran the release's
+routed repair unchanged. The decode's inputs were the stored complements of ``started`` and
+``op_table``, whose flops also drive the read data multiplexer. Two far loads on ``op_table[1]``
+raised its output net to 21.9 fF and a 282 ps slew at SS, and the read data path lost 80 ps. The
+extracted timing after routing read a worst setup slack of -45.3 ps (total -119.1 ps) and hold +16.3
+ps, with two pins over their slew or capacitance limit:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        4   21.9  281.7  174.7  518.0 ^ u_ops.op_table[1]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                                1025.2   data arrival time  (u_ops.cmd_read_data[25]$_DFFE_PP_/D)
+                                 -45.3   slack (VIOLATED)
+
+The repair then mended setup with one resize, but padded 883 hold ends that already met the 15 ps
+margin narrowly (442 buffers, 154 resized cells) and moved released cells by 5.2 um in all, which the
+frozen placement does not allow. The second edit decodes the read in one NOR3 and one NAND2x1 beside
+``op_table[1]``, so that each command register output gains one small local load, and a BUFx4 beside
+each counter drives its 17 gates. The repair keeps the release's margins, but moves no cell, changes
+no clock tree and adds hold buffers only at ends that miss the margin (hook ``eco_repair``). After
+routing the extracted timing read setup +34.9 ps and hold +16.3 ps with no pin over a limit, so the
+repair changed nothing. The stage's own summary:
+
+.. code-block:: text
+
+   eco: 40 cells added, 48 fill cells taken out, 39 nets touched
+
+Each new cell takes the nearest run of fill of one implant that leaves a site free at both ends, and
+the flavour of that fill, so no new cell abuts a padded flop or breaks the implant rows. The 48 fill
+and decap cells taken out left gaps that 107 new fill cells close. The stage takes about 25 s, and its
+DEF and netlist were the same at 2 and 8 threads.
+
+``make eco1-equiv`` proved the changed netlist equal to the patched RTL (exit 0), and all
+ten own checks of ``make eco1-own-checks`` passed on the changed database. A sign-off run of the
+release 1.1 configuration with ``--only logic,timing,layout,decks`` at 6 threads, before the patched
+bench was in place, passed 22 checks in 43 minutes, among them equiv, rtl, frozen, slack, routing, drc
+and lvs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - cells added, removed, resized, moved (frozen)
+     - 
+     - 40, 0, 0, 0
+   * - nets rerouted (frozen)
+     - 
+     - 81
+   * - standard cells (flow report)
+     - 74,953
+     - 74,993
+   * - setup, core_clk at SS (flow report)
+     - +35.2 ps
+     - +34.9 ps
+   * - setup and hold, worst of all clocks (sign-off)
+     - +34.4 ps, +15.9 ps
+     - +34.4 ps, +15.9 ps
+   * - core_clk skew at SS and FF (flow report)
+     - 36.3 ps, 26.0 ps
+     - 36.3 ps, 26.0 ps
+   * - synthesised cells (sign-off size)
+     - 56,713
+     - 56,685
+   * - wire length
+     - 1,638,400 um
+     - 1,638,700 um
+
+The frozen check found no released cell moved or removed, the ports, pins, outline and clock trees
+unchanged, and did not count the fill that gave way. The router took two nets beyond the 79 that the
+edit touched or added.
+
 Continuous integration side by side
 -----------------------------------
 
