@@ -17,7 +17,7 @@ ECO_OWN_CHECKS := check-rules eco1-check-floorplan check-route-markers check-sca
 	eco1-check-four-state equiv-place check-abstract check-timing-model
 
 .PHONY: eco1 eco1-layout eco1-synth eco1-outputs eco1-equiv eco1-own-checks eco1-own-checks-run \
-	eco1-check-floorplan eco1-check-four-state eco1-views-commit
+	eco1-check-floorplan eco1-check-four-state eco1-views-commit eco1-netlist
 
 ifneq ($(FLOW_DIR),$(ECO_DIR))
 
@@ -53,6 +53,8 @@ eco1-views-commit:
 else
 
 eco1-outputs: $(FINAL_DIR)/func_slack.rpt $(FINAL_DIR)/shift_slack.rpt $(FINAL_GDS) views
+
+eco1-netlist: $(CHECK_NETLIST)
 
 eco1-own-checks-run:
 	@passed=0; failed=0; for check in $(ECO_OWN_CHECKS); do \

@@ -114,7 +114,7 @@ needs = ["$eco/final/*.odb", "$eco/views/classifier_*.lib", "$eco/views/work/cla
 
 [[fault]]
 name = "eco_equiv_one_gate"
-build = "make eco1-run-$eco/checks/final/classifier.v ECO_DIR=$eco THREADS=1 && sed -i -f tests/cases/equiv/one_gate.sed $eco/checks/final/classifier.v"
+build = "make eco1-run-eco1-netlist ECO_DIR=$eco THREADS=1 && sed -i -f tests/cases/equiv/one_gate.sed $eco/checks/final/classifier.v"
 command = "make eco1-run-equiv-place ECO_DIR=$eco THREADS=1"
 says = "equiv-place] Error 1"
 needs = ["$eco/final/*.odb", "$eco/synth/classifier.v", "$eco/synth/stages/*"]
