@@ -15,3 +15,19 @@ classifier,setup_slack_ns,0.03439
 classifier,synth_cells,56713
 classifier,timed_endpoints,62612
 classifier,wire_length_um,1.6384e+06
+classifier-eco1,bench_cycles,23516
+classifier-eco1,bench_latency_cycles,17
+classifier-eco1,bench_mkeys_per_s,360.8
+classifier-eco1,cell_area_um2,10068.8
+classifier-eco1,core_area_um2,161691
+classifier-eco1,die_area_um2,161691
+classifier-eco1,excepted_endpoints,1136
+classifier-eco1,exceptions,26
+classifier-eco1,hold_slack_ns,0.015916
+classifier-eco1,max_delays_ns,15.69
+classifier-eco1,period_ns,0.69
+classifier-eco1,power_mw,354.022
+classifier-eco1,setup_slack_ns,0.03439
+classifier-eco1,synth_cells,56685
+classifier-eco1,timed_endpoints,62612
+classifier-eco1,wire_length_um,1.63873e+06
