@@ -550,6 +550,65 @@ The frozen check found no released cell moved or removed, the ports, pins, outli
 unchanged, and did not count the fill that gave way. The router took two nets beyond the 79 that the
 edit touched or added.
 
+Release 1.1
+-----------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit 5894b87, beside the
+locked limits so that lock was judged, built both releases to GDS and views and gave SIGNOFF PASS for
+both configurations with the release bars, nothing open, in 97 minutes. Every own check passed on
+both routed databases. The release 1.0 routed database is byte for byte that of the release 1.0 run
+of ec770f6, and the release 1.1 DEF and timing models equal those built in the working checkout.
+
+.. code-block:: text
+
+   SIGNOFF PASS classifier: 31 passed; not applicable: frozen, antenna, levels
+   own-checks: 8 passed, 0 failed
+   PASS  frozen       6 of 6 items passed
+   PASS  rebuilt      5 of 5 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  faults       6 of 6 items passed, 327 s
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS classifier-eco1: 32 passed; not applicable: antenna, levels
+   eco1-own-checks: 10 passed, 0 failed
+
+The release 1.1 goals held the frozen figures to the bounds derived from the patch: cells added 40
+(at most 40), cells moved 0 (none), nets rerouted 81 (at most 89), with none removed or resized.
+Record held its figures to the rows of runs/signoff.csv written at commit 9801557. Its faults were the
+four bench faults of the clear, the input hold bad input of the timing model check and a changed gate
+in the changed netlist for the equivalence check, and each was caught. The proof of the changed
+netlist against the patched RTL (``make eco1-equiv``, within ``eco1-own-checks``) exited 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.1 run)
+     - Release 1.1
+   * - setup, func, SS / TT / FF
+     - +34.4 / +134.5 / +165.9 ps
+   * - hold, func and shift, SS / TT / FF
+     - +40.5 / +25.6 / +15.9 ps
+   * - setup, shift, SS / TT / FF
+     - +4578.3 / +4780.8 / +4836.1 ps
+   * - IR drop, VDD and VSS
+     - 1.02%, 1.08%
+   * - power, typical corner
+     - 354.0 mW
+   * - throughput, latency
+     - 360.8 million keys/s, 17 cycles
+   * - coverage, mutants (all, control)
+     - 100% and 100%, 96.7% and 95%
+   * - core_clk skew, SS and FF (own check)
+     - 36.2 ps, 26.8 ps
+   * - SLVT share (own check)
+     - 11.72% of 74,993 cells
+   * - DRC
+     - 0 violations on 330 windows, 178,934 markers in rules that stock blocks break not judged
+
+Not run or not judged: antenna (no antenna rules in the kit) and levels (no hardened block) were not
+applicable. The release 1.1 layout was checked by DRC in the draw of each whole run only, with no
+other seed. The IR drop assumes ideal supplies at the M9 pins, SRAM timing and power rest on
+typical-only views, and flat timing of four instances was not run.
+
 Continuous integration side by side
 -----------------------------------
 
