@@ -69,6 +69,16 @@ Make targets
      - The command engine's unit tests on the copy, in two and four states
    * - ``eco1-model``
      - The reference model's tests on the copy, with its case files
+   * - ``eco1``
+     - The copy, its synthesis (the reference of the sign-off equivalence check), the change of the
+       release 1.0 routed database by ``flow/eco_counters.tcl`` into ``build/eco1/final``, its timing
+       reports, GDS and views
+   * - ``eco1-equiv``
+     - The proof of the changed netlist against the patched RTL
+   * - ``eco1-own-checks``
+     - The project's own checks on the changed database
+   * - ``eco1-views-commit``
+     - Copies the abstract and the timing models to ``views/1.1``
 
 ``scripts/eco_sources.mk`` defines ``ECO_DIR`` (default ``build/eco1``), ``ECO_RTL_FILES`` (the
 copy's RTL in ``design.json`` order) and ``ECO_DESIGN`` for other make code.
