@@ -616,7 +616,15 @@ The routed step of CI had left the routing check to the whole sign-off run, so a
 open or a short did not fail CI. The steps now run side by side wherever one does not need another,
 and the routing check is a sign-off run of its own beside constrained and exceptions and the other
 routed groups. The flow keeps the 8 threads of ``make signoff``, so CI judges the same routed
-database, and the other steps share the 7 threads left of 15.
+database, and the other steps share the 7 threads left of 15. A step whose need failed is not run and
+counts as failed, because its make would otherwise rebuild the flow beside the other steps. Makes now
+run side by side on one build, so each writes the sums of a stage stamp to a file of its own before it
+replaces the stamp.
+
+``.ci/run`` on a clean checkout of commit 5894b87, with an empty home folder and the default budget
+(CI_THREADS=15, FLOW_THREADS=8), passed all 14 steps in 1317 s (22 minutes, 22:00 with the installs),
+within the 30-minute aim. The serial CI of release 1.0 had taken 38 minutes at 6 threads without the
+routing check. Memory in use on the machine peaked at 23.4 GB, sampled every 15 s.
 
 .. list-table::
    :header-rows: 1
@@ -625,91 +633,64 @@ database, and the other steps share the 7 threads left of 15.
      - Needs
      - Starts after
      - Threads
-   * - model, function
+     - Time (s)
+   * - model
      - nothing
      - the start
-     - 1, 4
+     - 1
+     - 4
+   * - function (lock, design, bench, coverage, mutants)
+     - nothing
+     - the start
+     - 4
+     - 594
    * - place
      - nothing
      - the start
      - 8
-   * - flow
+     - 57
+   * - flow (final, GDS, views)
      - place
      - place
      - 8
-   * - floorplan, early
+     - 173
+   * - floorplan
      - place
-     - place, and model for early
-     - 1, 2
-   * - routing, constrained
+     - place
+     - 1
+     - 101
+   * - early
+     - place
+     - place, model
+     - 2
+     - 334
+   * - routing
      - flow
      - flow
-     - 4, 4
+     - 4
+     - 782
+   * - constrained (constrained, exceptions)
+     - flow
+     - flow
+     - 4
+     - 1082
    * - routed (slack, structure, macros, grid)
      - flow
      - function
      - 4
-   * - rules, then equivalence, then own_checks
+     - 412
+   * - rules, equivalence, own_checks
      - flow
-     - floorplan, each after the one before
+     - floorplan, then each other
      - 1
-   * - eco, then eco_equivalence
+     - 153, 27, 106
+   * - eco, eco_equivalence
      - flow, then eco
      - early
      - 2
+     - 267, 22
 
-A step whose need failed is not run and counts as failed, because its make would otherwise rebuild the
-flow beside the other steps. Makes now run side by side on one build, so each writes the sums of a
-stage stamp to a file of its own before it replaces the stamp.
-
-A trial of the script ran in a working checkout whose flow and views were copied from an earlier build
-of the same sources, with an empty home folder and the budget scaled down to 6 threads (CI_THREADS=6,
-FLOW_THREADS=2): function at 1 thread, routing, constrained and routed at 1 each, the rest as above.
-The first steps took:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Result
-     - Time (s)
-   * - model
-     - passed
-     - 4
-   * - place
-     - passed, nothing rebuilt
-     - 1
-   * - flow
-     - passed, timing views rebuilt
-     - 133
-   * - floorplan
-     - passed
-     - 109
-   * - early
-     - passed
-     - 361
-   * - rules
-     - passed
-     - 153
-   * - equivalence
-     - passed
-     - 27
-   * - own_checks
-     - passed
-     - 114
-   * - eco, eco_equivalence
-     - failed, the targets do not exist yet
-     - 1, not run
-
-The failed eco step printed its last lines, and eco_equivalence was counted as failed without running.
-The trial was stopped after 9 minutes, with function, routing and constrained still running at one
-thread each and routed waiting for function, so the final count of that trial was not printed. A
-second trial, with the steps' commands replaced by short stand-ins and one failing make target,
-printed the failed steps' last lines, every step's time and ``12 passed, 2 failed``. The CI steps' own
-processes held at most 5.4 GB from its sixth minute on, when that was first sampled.
-
-Not yet measured: the whole of CI at 15 threads on a clean checkout, the time of each step in it, and
-its peak memory with three routed sign-off runs of 4 threads side by side. The longest chain is place
-and flow, then the longest of the three routed runs. In the serial run at 6 threads the flow took under
-5 minutes, routing 16 and the other routed groups together 17; how each routed run scales at 4 threads,
-beside the others, is not known, so whether the whole stays under 30 minutes is open.
+The longest chain is place, flow and constrained, 1312 s of the 1317. The timing audit behind
+constrained and exceptions takes 18 minutes at 4 threads. The own checks of release 1.1 and the
+sign-off run of its configuration are left to ``make signoff``; CI builds the change and proves its
+netlist against the patched RTL.

@@ -59,10 +59,10 @@ signoff_partial() {
 # place and flow (8), and floorplan (1) and early (2) on the placed design. After the flow, its 8 threads
 # go to routing (4) and constrained (4), the function step's 4 to routed, the floorplan step's one to
 # rules, equivalence and own_checks in turn, and the early step's 2 to eco and eco_equivalence.
-# The serial run of the earlier 9 steps on a clean checkout at 6 threads took 38 minutes: model 5 s,
-# function 438 s, flow 285 s, floorplan 106 s, early 163 s, rules 148 s, equivalence 14 s, own_checks
-# 89 s, and the routed groups without routing 1020 s. The routing check alone took 16 minutes. This
-# graph has not yet been timed on a clean checkout at 15 threads.
+# On a clean checkout of commit 5894b87 with an empty home folder, all 14 steps passed in 1317 s (22 min),
+# inside the 30-minute aim: model 4 s, function 594, place 57, flow 173, floorplan 101, early 334, routing
+# 782, constrained 1082, routed 412, rules 153, equivalence 27, own_checks 106, eco 267, eco_equivalence
+# 22. The longest chain is place, flow and constrained (1312 s); the whole used at most 23 GB.
 
 step model "" "" python3 -m pytest -q tests/model
 step function "" "" signoff_partial "$function_threads" --only lock,design,bench,coverage,mutants \
