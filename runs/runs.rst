@@ -694,3 +694,8 @@ The longest chain is place, flow and constrained, 1312 s of the 1317. The timing
 constrained and exceptions takes 18 minutes at 4 threads. The own checks of release 1.1 and the
 sign-off run of its configuration are left to ``make signoff``; CI builds the change and proves its
 netlist against the patched RTL.
+
+The makes that share one build are kept apart only by the step order: each step starts once the
+files it shares are built, and no lock stops two makes from writing the same target. A step started
+out of that order, or a shared file changed under a running step, could rebuild a file beside
+another make; this has not been seen, nor tried on purpose.
