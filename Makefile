@@ -3,14 +3,18 @@ DESIGN := classifier
 THREADS ?= 8
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/classifier_func.sdc
-SHIFT_SDC := constraints/classifier_shift.sdc
+FUNC_SDC ?= constraints/classifier_func.sdc
+SHIFT_SDC ?= constraints/classifier_shift.sdc
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 PLACE_DIR := $(FLOW_DIR)/place
 PLACED_DEF := $(PLACE_DIR)/$(DESIGN).def
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(FUNC_SDC)
+# a speed grade's own settings, read after the release's; none for the releases themselves
+GRADE_SETTINGS ?=
+# the scripts that time a database read the functional constraints and a grade's settings from these
+export FUNC_SDC GRADE_SETTINGS
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(FUNC_SDC) $(GRADE_SETTINGS)
 
 include tools/tools.mk
 
@@ -32,7 +36,7 @@ endef
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC) $(GRADE_SETTINGS)))
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(synthesize)
 
@@ -103,7 +107,7 @@ ROUTE_COMMON := flow/stage.tcl flow/reports.tcl flow/rules.tcl $(LAYOUT_COMMON) 
 
 cts: $(CTS_DIR)/$(DESIGN).odb
 
-$(eval $(call content_stamp,$(CTS_DIR)/$(DESIGN).sha256,$(PLACE_DIR)/$(DESIGN).odb flow/cts.tcl $(ROUTE_COMMON)))
+$(eval $(call content_stamp,$(CTS_DIR)/$(DESIGN).sha256,$(PLACE_DIR)/$(DESIGN).odb flow/cts.tcl flow/clock_plan.tcl $(ROUTE_COMMON)))
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/$(DESIGN).sha256
 	$(call layout,flow/cts.tcl,$(PLACE_DIR)/$(DESIGN).odb,$(basename $@))
 
@@ -139,7 +143,7 @@ $(FINAL_DIR)/shift_slack.rpt: $(FINAL_DIR)/shift.sha256
 timing-endpoints: $(FINAL_DIR)/func_endpoints.rpt $(FINAL_DIR)/shift_endpoints.rpt
 
 $(FINAL_DIR)/%_endpoints.rpt: $(FINAL_DIR)/$(DESIGN).odb scripts/timing_endpoints.tcl constraints/classifier_%.sdc
-	@MODE_SDC=constraints/classifier_$*.sdc $(call read_database,scripts/timing_endpoints.tcl,$<,$(FINAL_DIR)/$*_endpoints.log); \
+	@MODE_SDC=$(call view_sdc,$*) $(call read_database,scripts/timing_endpoints.tcl,$<,$(FINAL_DIR)/$*_endpoints.log); \
 	  status=$$?; sed -n '/^timing_endpoints: mode/,/^timing_endpoints: done/p' $(FINAL_DIR)/$*_endpoints.log > $@; \
 	  [ $$status -eq 0 ] && grep -q '^timing_endpoints: done' $@ || { rm -f $@; tail -5 $(FINAL_DIR)/$*_endpoints.log; exit 1; }
 
@@ -197,6 +201,7 @@ include scripts/timing_model.mk
 include scripts/integration.mk
 include scripts/eco_sources.mk
 include scripts/eco_layout.mk
+include scripts/fast.mk
 
 # continuous integration: every step of scripts/ci.sh, with a closing count
 .PHONY: ci
@@ -207,15 +212,15 @@ ci:
 .PHONY: views
 views: views-lef views-timing clock-insertion
 
-# both releases from their sources to GDS and views: release 1.0 and the change of release 1.1 on its routed
-# database, then the whole sign-off run of each configuration and the own checks of each routed database;
-# every part runs, and any failure fails the target
+# the three releases from their sources to GDS and views: release 1.0, the change of release 1.1 on its
+# routed database, and the 1.55 GHz grade of release 1.2 laid out afresh; then the whole sign-off run of each
+# configuration and the own checks of each routed database; every part runs, and any failure fails the target
 SIGNOFF_DIR ?= build/signoff/classifier
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	$(MAKE) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) final gds views eco1
+	$(MAKE) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) final gds views eco1 fast
 	@status=0; \
 	signoff run signoff/classifier.toml -j $(THREADS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) check-rules || status=1; \
@@ -224,4 +229,7 @@ signoff:
 	signoff run signoff/classifier_eco1.toml -j $(THREADS) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_DIR) \
 	  $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) eco1-own-checks || status=1; \
+	signoff run signoff/classifier_fast.toml -j $(THREADS) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D fast=$(FAST_DIR) \
+	  --out $(FAST_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) fast-own-checks || status=1; \
 	exit $$status

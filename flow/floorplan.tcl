@@ -35,6 +35,14 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, c
   $cell_area $macro_area $width $height $channel_height \
   [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
+# a grade that drops into a release's place keeps that release's outline
+if {[info exists die_size]} {
+  lassign $die_size width height
+  set channel_height [expr {($height - 3 * $macro_height) / 2}]
+  puts [format "floorplan: outline of the release kept, %.3f x %.3f um, channels %.3f um, utilization %.1f%%" \
+    $width $height $channel_height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+}
+
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $platform/openRoad/make_tracks.tcl
 

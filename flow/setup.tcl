@@ -1,4 +1,8 @@
 source flow/settings.tcl
+# a speed grade reads its own settings after the release's, and each changes only what it names
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 set_thread_count $threads
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -50,8 +54,9 @@ proc load_design {database} {
 }
 
 # functional constraints, for the stages that time the design
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/classifier_func.sdc"}]
 proc read_constraints {} {
-  read_sdc constraints/classifier_func.sdc
+  read_sdc $::func_sdc
 }
 
 proc save_stage {path} {

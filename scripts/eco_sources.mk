@@ -20,24 +20,25 @@ ECO_UNIT_SOURCES := rtl/cls_pkg.sv rtl/cls_sync.sv rtl/cls_reset_sync.sv rtl/cls
 .PHONY: eco1-sources eco1-unit eco1-model
 
 # the patches are applied to a staged copy, and a file of the copy is replaced only when its content
-# changes, because later stages are redone on content
+# changes, because later stages are redone on content. Each make stages in a folder of its own, since CI
+# runs makes side by side that all bring the copy up to date
 eco1-sources:
-	@rm -rf $(ECO_STAGE)
-	@mkdir -p $(ECO_STAGE)/patched
-	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_STAGE)/patched
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -F0 -N -r - --no-backup-if-mismatch -d $(ECO_STAGE)/patched -i $(CURDIR)/$$patch \
+	@mkdir -p $(ECO_DIR)
+	@stage=$$(mktemp -d $(ECO_STAGE).XXXXXX) && trap 'rm -rf "$$stage"' EXIT && mkdir -p $$stage/patched && \
+	tar cf - $(ECO_SOURCES) | tar xf - -C $$stage/patched && \
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -F0 -N -r - --no-backup-if-mismatch -d $$stage/patched -i $(CURDIR)/$$patch \
 	    || { echo "eco1-sources: $$patch does not apply"; exit 1; }; \
-	done
-	@python3 scripts/eco_design.py $(ECO_STAGE)/patched $(ECO_DIR) > $(ECO_STAGE)/design.json
-	@mv $(ECO_STAGE)/design.json $(ECO_STAGE)/patched/design.json
-	@cd $(ECO_STAGE)/patched && find . -type f | sort | while read -r file; do \
+	done && \
+	python3 scripts/eco_design.py $$stage/patched $(ECO_DIR) > $$stage/design.json && \
+	mv $$stage/design.json $$stage/patched/design.json && \
+	(cd $$stage/patched && find . -type f | sort | while read -r file; do \
 	  target=$(abspath $(ECO_DIR))/$${file#./}; \
 	  if ! cmp -s "$$file" "$$target"; then \
-	    mkdir -p "$$(dirname "$$target")" && mv "$$file" "$$target" && echo "eco1-sources: wrote $(ECO_DIR)/$${file#./}"; \
+	    mkdir -p "$$(dirname "$$target")" && mv "$$file" "$$target.new.$$$$" && mv "$$target.new.$$$$" "$$target" && \
+	    echo "eco1-sources: wrote $(ECO_DIR)/$${file#./}"; \
 	  fi; \
-	done
-	@rm -rf $(ECO_STAGE)
+	done)
 
 # unit tests of the patched command engine, in two and four states
 eco1-unit: eco1-sources

@@ -8,6 +8,8 @@ TIMING_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$
 TIMING_VIEWS := $(TIMING_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(VIEWS_DIR)/$(DESIGN).v
 TIMING_CHECK_DIR := $(CHECKS_DIR)/timing_model
+# the constraints of each mode, which a grade gives as its own
+view_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 BAD_TIMING_MODEL := tests/cases/timing_model
 
 # drivers behind which the input hold of the models must be no kinder than the block's own: empty for the
@@ -32,9 +34,9 @@ views-timing: $(TIMING_VIEWS)
 define timing_model_session
 $(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib $(VIEW_WORK)/$(DESIGN)_$(1)_$(2).sdc $(VIEW_WORK)/$(DESIGN)_$(1)_$(2).txt \
   $(if $(filter func,$(1)),$(VIEWS_DIR)/$(DESIGN)_$(2).spef) &: $(FINAL_DIR)/$(DESIGN).odb scripts/write_timing_model.tcl \
-  constraints/$(DESIGN)_$(1).sdc flow/settings.tcl $(if $(HOLD_DRIVERS),scripts/model_hold_margin.tcl scripts/model_cell.tcl)
+  $(call view_sdc,$(1)) flow/settings.tcl $(if $(HOLD_DRIVERS),scripts/model_hold_margin.tcl scripts/model_cell.tcl)
 	@mkdir -p $(VIEW_WORK)
-	@MODE=$(1) CORNER=$(2) THREADS=$(THREADS) \
+	@MODE=$(1) CORNER=$(2) THREADS=$(THREADS) MODE_SDC=$(call view_sdc,$(1)) \
 	  LIBERTY=$(if $(HOLD_DRIVERS),$(VIEW_WORK)/$(DESIGN)_$(1)_$(2)_written.lib,$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib) \
 	  CONSTRAINTS=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).sdc PORT_TIMING=$(VIEW_WORK)/$(DESIGN)_$(1)_$(2).txt \
 	  $(if $(filter func,$(1)),SPEF=$(VIEWS_DIR)/$(DESIGN)_$(2).spef) $(if $(HOLD_DRIVERS),HOLD_DRIVERS="$(HOLD_DRIVERS)") \

@@ -32,7 +32,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 rename set_driving_cell set_port_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc constraints/classifier_$mode.sdc
+read_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints/classifier_$mode.sdc"}]
 rename set_driving_cell {}
 rename set_port_driving_cell set_driving_cell
 
