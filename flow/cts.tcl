@@ -52,6 +52,12 @@ foreach port $clock_ports {
 }
 detailed_placement
 
+# a grade's clock plan: registers that capture a macro's read data share the macro's leaf
+if {[info exists shared_leaves]} {
+  source flow/clock_plan.tcl
+  share_macro_leaves $shared_leaves
+}
+
 # port budgets move to the mean register arrival once the tree stands
 set ::clock_tree_built 1
 read_constraints

@@ -1,0 +1,177 @@
+include = "signoff/classifier_fast.limits.toml"
+design = "$fast/design.json"
+patience = 3
+
+# release 1.2, the 1.55 GHz grade: the RTL of release 1.1 (the patched copy in $eco) laid out afresh at 645 ps
+[vars]
+flow = "build/flow"
+eco = "build/eco1"
+fast = "build/fast"
+
+[files]
+synth = "$fast/flow/synth/classifier.v"
+def = "$fast/flow/final/classifier.def"
+gds = "$fast/flow/final/classifier.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/classifier_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/classifier_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "the registers are word aligned and the protection attributes are ignored, as the interface specification states"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cmd_req", "u_apb.cmd_tag", "u_ops.cmd_ack", "u_ops.cmd_ack_tag", "u_ops.cmd_busy", "u_core_reset.stage2"]
+reason = "four-phase command handshake: request and tag into the core, acknowledge, tag, busy and the core-in-reset level back to the APB side, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cmd_write", "u_apb.target_table", "u_apb.target_index", "u_apb.entry"]
+to = ["u_ops.op_write", "u_ops.op_table", "u_ops.op_index", "u_ops.op_entry"]
+reason = "command fields held still while the request is high; the core loads them only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ops.cmd_read_data"]
+to = ["u_apb.read_data"]
+reason = "read data held still while the acknowledge is high; the APB side loads it only on the synchronised acknowledge"
+
+# the grade drops into release 1.1's place on the chip: same ports, pins, pin order and outline; the cells,
+# the clock trees and the wiring are its own
+[frozen]
+start = "$eco/final/classifier.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+[[rebuilt]]
+committed = "views/1.2/classifier.lef"
+built = "$fast/views/classifier.lef"
+
+[[rebuilt]]
+committed = "views/1.2/classifier_*.lib"
+built = "$fast/views/classifier_*.lib"
+
+# the function of release 1.1: the faults of its counters' clear on read, on the copy that the grade lays out
+[[fault]]
+patch = "eco/eco1/faults/perr_same_cycle_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/malformed_same_cycle_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/perr_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco1/faults/malformed_saturated_kept.patch"
+fails = "bench"
+
+# bad inputs of the own checks on the grade's database, planted after the stage that wrote the file and run
+# on one thread; $fast must stay a relative path, or a plant writes into the real build. Each lists every
+# stage database, since make sums the inputs of each stage before it runs a check
+[[fault]]
+name = "fast_pin_moved"
+build = "sed -i -f tests/cases/pins/moved_pin.sed $fast/flow/floorplan/3_pins.def"
+command = "make fast-run-fast-check-pins FAST_DIR=$fast THREADS=1"
+says = "compare_pins: key_valid differs"
+needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/floorplan/3_pins.def", "$eco/final/classifier.def"]
+
+[[fault]]
+name = "fast_rules_broken"
+build = "awk -f tests/cases/rules/break_rules.awk $fast/flow/final/classifier.def $fast/flow/final/classifier.def > $fast/flow/final/broken.def && mv $fast/flow/final/broken.def $fast/flow/final/classifier.def"
+command = "make fast-run-check-rules FAST_DIR=$fast THREADS=1"
+says = "check_rules: reserved_track: key_data[0] M6"
+needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/place/*.odb", "$fast/flow/cts/*.odb", "$fast/flow/route/*.odb", "$fast/flow/final/*.odb"]
+
+[[fault]]
+name = "fast_floorplan_flipped_macro"
+build = "sed -i -f tests/cases/floorplan/flipped_macro.sed $fast/flow/place/classifier.def"
+command = "make fast-run-check-floorplan FAST_DIR=$fast THREADS=1"
+says = "check_floorplan: pin_layer: key_valid on M5, not M4"
+needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/place/*.odb", "$fast/flow/cts/*.odb", "$fast/flow/route/*.odb", "$fast/flow/final/*.odb", "$fast/flow/place/classifier.def"]
+
+[[fault]]
+name = "fast_scan_cut_link"
+build = "make fast-run-$fast/checks/final/classifier.v FAST_DIR=$fast THREADS=1 && sed -i -f tests/cases/scan/cut_link.sed $fast/checks/final/classifier.v"
+command = "make fast-run-check-scan FAST_DIR=$fast CHECK_DATABASE=$fast/flow/final/classifier.odb THREADS=1"
+says = "scan_shift: FAIL, chains not carrying the pattern: 1"
+needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/place/*.odb", "$fast/flow/cts/*.odb", "$fast/flow/route/*.odb", "$fast/flow/final/*.odb"]
+
+[[fault]]
+name = "fast_slvt_buffers"
+build = "make -f tests/faults/plant.mk plant-slvt FLOW_DIR=$fast/flow CHECKS_DIR=$fast/checks THREADS=1"
+command = "make fast-run-check-slvt FAST_DIR=$fast CHECK_DATABASE=$fast/flow/final/classifier.odb THREADS=1"
+says = "check_slvt: FAIL"
+needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/place/*.odb", "$fast/flow/cts/*.odb", "$fast/flow/route/*.odb", "$fast/flow/final/*.odb"]
+
+[[fault]]
+name = "fast_skew_weak_leaf"
+build = "make -f tests/faults/plant.mk plant-weak-leaf FLOW_DIR=$fast/flow CHECKS_DIR=$fast/checks THREADS=1"
+command = "make fast-run-check-skew FAST_DIR=$fast CHECK_DATABASE=$fast/flow/final/classifier.odb THREADS=1"
+says = "ps over the limit"
+needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/place/*.odb", "$fast/flow/cts/*.odb", "$fast/flow/route/*.odb", "$fast/flow/final/*.odb"]
+
+[[fault]]
+name = "fast_route_marker"
+build = "make -f tests/faults/plant.mk plant-route-marker FLOW_DIR=$fast/flow CHECKS_DIR=$fast/checks THREADS=1"
+command = "make fast-run-check-route-markers FAST_DIR=$fast THREADS=1"
+says = "check_route_markers: Metal Spacing: 1 "
+needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/place/*.odb", "$fast/flow/cts/*.odb", "$fast/flow/route/*.odb", "$fast/flow/final/*.odb"]
+
+# exit code 1 of the equivalence check is a difference, and any other code no answer
+[[fault]]
+name = "fast_equiv_one_gate"
+build = "make fast-run-$fast/checks/final/classifier.v FAST_DIR=$fast THREADS=1 && sed -i -f tests/cases/equiv/one_gate.sed $fast/checks/final/classifier.v"
+command = "make fast-run-equiv-place FAST_DIR=$fast CHECK_DATABASE=$fast/flow/final/classifier.odb THREADS=1"
+says = "equiv-place] Error 1"
+needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/place/*.odb", "$fast/flow/cts/*.odb", "$fast/flow/route/*.odb", "$fast/flow/final/*.odb", "$fast/flow/synth/stages/*"]
+
+[[fault]]
+name = "fast_blocked_reserved_track"
+build = "sed -i -f tests/cases/abstract/blocked_track.sed $fast/views/classifier.lef"
+command = "make fast-run-check-abstract FAST_DIR=$fast THREADS=1"
+says = "comes within 0.048 um of the reserved track at x = 100.368"
+needs = ["$fast/views/classifier.lef", "$fast/flow/final/classifier.v", "$fast/flow/final/classifier.odb"]
+
+[[fault]]
+name = "fast_kind_input_hold"
+build = "awk -f tests/cases/timing_model/kind_hold.awk $fast/views/classifier_func_FF.lib > $fast/views/kind_hold.lib && mv $fast/views/kind_hold.lib $fast/views/classifier_func_FF.lib"
+command = "make fast-run-check-timing-model FAST_DIR=$fast THREADS=1"
+says = "check_timing_model: func FF: key_valid hold slack kinder than the block's"
+needs = ["$fast/flow/final/*.odb", "$fast/views/classifier_*.lib", "$fast/views/work/classifier_*"]

@@ -1,0 +1,1 @@
+s/\.Y(result_valid))/.Y(result_valid_cut))/

@@ -1,0 +1,1 @@
+/^ *- key_valid + NET key_valid/,/;/s/+ FIXED ( \([0-9]*\) \([0-9]*\) )/+ FIXED ( \1 1\2 )/
