@@ -25,8 +25,8 @@ FAST_OWN_CHECKS := fast-check-pins check-rules check-floorplan check-route-marke
 	fast-check-four-state equiv-place check-abstract check-timing-model fast-bench-netlist
 
 # in CI, where release 1.1 is not built, every own check but the pins, which sign-off's frozen check and make
-# signoff hold against release 1.1's, and the bench on the routed netlist, which takes more than CI's time
-FAST_CI_CHECKS := $(filter-out fast-check-pins fast-bench-netlist,$(FAST_OWN_CHECKS))
+# signoff hold against release 1.1's, and the rules and the proof, which CI runs as steps of their own
+FAST_CI_CHECKS := $(filter-out fast-check-pins check-rules equiv-place,$(FAST_OWN_CHECKS))
 
 .PHONY: fast-ci-checks fast fast-sources fast-design fast-layout fast-outputs fast-own-checks fast-own-checks-run fast-check-pins \
 	fast-check-four-state fast-views-commit fast-budget
@@ -46,7 +46,12 @@ fast-design: fast-sources
 	@if cmp -s $(FAST_DESIGN).new $(FAST_DESIGN); then rm $(FAST_DESIGN).new; \
 	  else mv $(FAST_DESIGN).new $(FAST_DESIGN); echo "fast-design: wrote $(FAST_DESIGN)"; fi
 
+# the pins are compared with release 1.1's right after the pin stage, before the rest of the layout, where
+# release 1.1 is built; CI, which does not build it, leaves the comparison to make signoff
 fast-layout: fast-sources
+	$(FAST_MAKE) $(FAST_PINS_DEF:.def=.odb)
+	@if [ -f $(FAST_PINS_REFERENCE) ]; then $(FAST_MAKE) fast-check-pins; \
+	  else echo "fast-layout: pins not compared, as $(FAST_PINS_REFERENCE) is not built"; fi
 	$(FAST_MAKE) final
 
 fast-own-checks: fast-sources

@@ -175,3 +175,11 @@ build = "awk -f tests/cases/timing_model/kind_hold.awk $fast/views/classifier_fu
 command = "make fast-run-check-timing-model FAST_DIR=$fast THREADS=1"
 says = "check_timing_model: func FF: key_valid hold slack kinder than the block's"
 needs = ["$fast/flow/final/*.odb", "$fast/views/classifier_*.lib", "$fast/views/work/classifier_*"]
+
+# the locked bench on the grade's routed netlist: its first run on a netlist with result_valid cut from its driver
+[[fault]]
+name = "fast_bench_netlist_cut_output"
+build = "make fast-run-$fast/checks/final/classifier.v FAST_DIR=$fast THREADS=1 && sed -i -f tests/cases/bench_netlist/cut_result_valid.sed $fast/checks/final/classifier.v"
+command = "make fast-run-fast-bench-netlist FAST_DIR=$fast FAST_BENCH_RUNS=1 THREADS=1"
+says = "fast-bench-netlist: FAIL +test=tables"
+needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/place/*.odb", "$fast/flow/cts/*.odb", "$fast/flow/route/*.odb", "$fast/flow/final/*.odb"]
