@@ -158,3 +158,63 @@ and stays open until that run exists.
      - Minor
      - Miss with the parity-error bit and no bucket read, and a node at level 4 is malformed
      - ``errors``
+
+Release 1.2, the 1.55 GHz grade
+-------------------------------
+
+The plan for the faster grade (core clock at 645 ps, release 1.1's function, the testbench locked) was
+examined once against the release 1.0 records, looking for faults between its parts. Four findings were
+upheld and are part of the grade's work; a fifth, a doubt about the locked pending list, did not hold
+when tried on the sign-off command. Each row names the run that answers it; the run records, section
+Release 1.2, give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Run
+   * - G1
+     - The worst path at 690 ps (+35.2 ps, bucket SRAM read data to a lane's match register) loses
+       46.6 ps between its launch and capture clocks, but the mean arrivals are only 2.4 ps apart:
+       the rest is the derate on the part of the tree that the SRAM and its lane register don't
+       share, so rebalancing arrivals leaves the path about 8 ps short of 645 ps
+     - Serious
+     - The budget list splits each clock term into skew, spread of early and late arrivals and the
+       reconvergence credit; the grade's tree puts each bucket SRAM and the lane registers that read
+       it on one leaf
+     - the budget list of the release 1.0 database, and the grade's worst paths with the stock tree
+       (+10.2 ps) and with the planned tree (+27.6 ps), flow timing of the same netlist
+   * - G2
+     - The pin script places every group from the macro boxes, so a moved bucket column moves pins
+       that the grade must keep, and only the frozen check at sign-off would tell
+     - Serious
+     - The grade keeps release 1.1's outline and macro field, and its pins are compared shape for
+       shape with release 1.1's routed DEF right after the pin stage
+     - the pin comparison after the pin stage (1,412 signal pins, 0 differences, and a moved pin
+       fails it), and the frozen check on pins and pin order at sign-off
+   * - G3
+     - A second full-size layout at 8 threads beside the first wants 16 of CI's 15 threads and twice
+       the memory, and another thread count would change release 1.0's routed database
+     - Serious
+     - CI lays out and judges the grade in place of release 1.0, and keeps lock, design and bench
+       of all three releases; make signoff rebuilds the older layouts byte for byte
+     - CI measured on a clean checkout
+   * - G4
+     - The locked bench holds uncontended latency at exactly 16 cycles plus the key's slots, so a
+       register added behind the SRAM read fails every key although 18 cycles meet the requirement
+     - Serious
+     - The grade keeps release 1.1's RTL and latency; no RTL change was needed
+     - the locked bench on the grade's RTL (sign-off bench) and on its routed netlist (``make
+       fast-run-fast-bench-netlist``, 12 of 12 runs)
+   * - G5
+     - Doubt: under a locked pending list, only rows named NAME:* might open items, so the locked
+       row ``*`` would open nothing
+     - Not upheld
+     - none
+     - a trial of the lock check (``signoff lock``) with two project rows, one under classifier and
+       one under classifier_fast: LOCK PASS, no row off the locked list; the rows were taken out
+       again

@@ -50,6 +50,73 @@ outside the hold arcs. The figures of this manual that come from release 1.0 hol
 unless this section says otherwise: the clock insertion report is the same to its last digit, and setup
 and hold slack at sign-off are the same (+34.4 ps at SS, +15.9 ps at FF).
 
+Release 1.2
+-----------
+
+Release 1.2 is a faster grade of release 1.1: the core clock ``core_clk`` runs at 645 ps (1.55 GHz)
+in place of 690 ps. The packet bus clock (741 ps) and the APB clock (10 ns) are the chip's and are
+unchanged, and so is the function, which is release 1.1's. The grade is a layout of its own, from
+synthesis at 645 ps, and drops into the place of release 1.1 on the chip.
+
+What the chip sees unchanged:
+
+- The abstract ``views/1.2/classifier.lef`` is byte for byte ``views/1.1/classifier.lef``: outline,
+  signal pins with their shapes, layers and order, VDD and VSS pins on M9, and every reserved M6 and
+  M7 track open. ``python3 scripts/compare_views.py`` reports 0 of 17918 lines different.
+- Ports, function, command timing, latency (16 cycles plus the key's slots) and the scan chains'
+  ports and clocks.
+- The port budgets of the packet bus (330 ps in and out at 741 ps) and of APB (4.5 ns), and the
+  budgets' rule: they count from the mean clock arrival at the block's registers.
+
+What differs:
+
+- The core clock's period and with it the key and result budgets: inputs 261.9 ps (40.6% of
+  645 ps) and outputs 322.5 ps (50%), in place of 280 and 345 ps. Every other functional port on
+  ``core_clk`` keeps 45% of the period.
+- Clock insertion. The grade's tree is its own, with each bucket SRAM and the lane registers that
+  read it on one leaf. The mean insertion at the port registers, nominal delays on extracted wires
+  (``make fast-run-clock-insertion`` on the build of commit 73dc4ca, against release 1.1's report):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock, corner
+       - Release 1.2 (ps)
+       - Release 1.1 (ps)
+     * - core_clk, SS
+       - 307.7
+       - 315.8
+     * - core_clk, FF
+       - 205.2
+       - 208.2
+     * - bus_clk, SS
+       - 211.3
+       - 201.5
+     * - bus_clk, FF
+       - 145.8
+       - 139.2
+     * - apb_pclk, SS
+       - 102.4
+       - 134.0
+     * - apb_pclk, FF
+       - 70.4
+       - 90.7
+
+  The chip balances its clocks to these figures; the packet bus, whose neighbour's registers sit
+  outside the block, sees its clock 9.8 ps later at SS than in release 1.1.
+- The timing models ``views/1.2/classifier_<mode>_<corner>.lib`` are written from the grade's routed
+  database at 645 ps, one session a corner and with no driving cell on the clock ports, and their
+  input hold arcs are raised as release 1.1's are, never kinder than the block behind any buffer or
+  inverter of the kit (`Input hold of the timing models`_). Their tables lie on other indices than
+  release 1.1's, so they were not compared arc by arc with release 1.1's; the project's model check
+  held each against the block's own timing at its ports, within 0.8 ps for setup and hold.
+- The GDS, netlist, SPEF and resolved constraints are the grade's, in ``build/fast/flow/final/`` and
+  ``build/fast/views/`` (``make fast``).
+
+The figures of this manual that come from release 1.0 hold for release 1.2 where this section does
+not say otherwise, except the slack, skew, IR drop and power figures, which the README gives for the
+grade.
+
 Views
 -----
 
