@@ -49,50 +49,53 @@ step() {
 }
 
 # a sign-off run with --only or --early passes when its verdict is PARTIAL or OPEN
+# $1 configuration, $2 cores, then the run's options
 signoff_partial() {
-  local cores=$1
-  shift
-  signoff run signoff/classifier.toml -j "$cores" "$@"
+  local config=$1 cores=$2
+  shift 2
+  signoff run "signoff/$config.toml" -j "$cores" "$@"
 }
 
-# At CI_THREADS=15 and FLOW_THREADS=8, the model tests (1 thread) and the function step (4) run beside
-# place and flow (8), and floorplan (1) and early (2) on the placed design. After the flow, its 8 threads
-# go to routing (4) and constrained (4), the function step's 4 to routed, the floorplan step's one to
-# rules, equivalence and own_checks in turn, and the early step's 2 to eco and eco_equivalence.
-# On a clean checkout of commit 5894b87 with an empty home folder, all 14 steps passed in 1317 s (22 min),
-# inside the 30-minute aim: model 4 s, function 594, place 57, flow 173, floorplan 101, early 334, routing
-# 782, constrained 1082, routed 412, rules 153, equivalence 27, own_checks 106, eco 267, eco_equivalence
-# 22. The longest chain is place, flow and constrained (1312 s); the whole used at most 23 GB.
+# CI has the cores for one full-size layout at the thread count of make signoff, which a release's routed
+# database depends on; it lays out and judges release 1.2, the 1.55 GHz grade, and keeps the lock, design
+# and bench of all three releases. Release 1.0's layout and release 1.1's change of it, which the grade's
+# frozen pins are judged against, are left to make signoff, which rebuilds them byte for byte.
+# At CI_THREADS=15 and FLOW_THREADS=8, the model tests (1 thread) and the function steps (4 and 3) run
+# beside place and flow (8), and floorplan (1) and early (2) on the placed design. After the flow, its 8
+# threads go to routing (4) and constrained (4), the function step's 4 to routed, the floorplan step's one
+# to rules, equivalence and own_checks in turn.
 
 step model "" "" python3 -m pytest -q tests/model
-step function "" "" signoff_partial "$function_threads" --only lock,design,bench,coverage,mutants \
+step function "" "" signoff_partial classifier "$function_threads" --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function
+step sources "" "" make fast-design
+step function_releases sources function signoff_partial classifier_eco1 "$function_threads" --only design,bench \
+  --out build/signoff/ci_function_eco1
+step function_fast sources function_releases signoff_partial classifier_fast "$function_threads" --only design,bench \
+  --out build/signoff/ci_function_fast
 
-# layout at full size: placement, then detailed routing, the final database and views
-step place "" "" make THREADS="$flow_threads" place
-step flow place "" make THREADS="$flow_threads" final gds views
+# the grade's layout at full size: placement, then detailed routing, the final database and views
+step place sources "" make THREADS="$flow_threads" fast-run-place
+step flow place "" make THREADS="$flow_threads" fast
 
 # placed design against the floorplan and scan targets, and constraints before routing
-step floorplan place "" make THREADS=1 check-floorplan check-floorplan-bad
-step early place model signoff_partial 2 --early build/flow/place/classifier.def --out build/signoff/ci_early
+step floorplan place "" make THREADS=1 fast-run-check-floorplan fast-run-check-floorplan-bad
+step early place model signoff_partial classifier_fast 2 --early build/fast/flow/place/classifier.def \
+  --out build/signoff/ci_early
 
 # routed design: every net routed with no open or short, slack, structure, constraints that reach every
 # endpoint and match real paths, legal macros and a connected grid
-step routing flow "" signoff_partial "$routing_threads" --only routing --out build/signoff/ci_routing
-step constrained flow "" signoff_partial "$constrained_threads" --only constrained,exceptions \
+step routing flow "" signoff_partial classifier_fast "$routing_threads" --only routing --out build/signoff/ci_routing
+step constrained flow "" signoff_partial classifier_fast "$constrained_threads" --only constrained,exceptions \
   --out build/signoff/ci_constrained
-step routed flow function signoff_partial "$function_threads" --only slack,structure,macros,grid \
+step routed flow function_fast signoff_partial classifier_fast "$function_threads" --only slack,structure,macros,grid \
   --out build/signoff/ci_routed
 
 # routed design: manufacturability rules, equivalence to the RTL, own checks. own_checks comes after
 # equivalence, which writes the routed netlist that both read, and after floorplan, whose log it rewrites
-step rules flow floorplan make THREADS=1 check-rules check-rules-bad
-step equivalence flow rules make THREADS=1 equiv-place CHECK_DATABASE=build/flow/final/classifier.odb
-step own_checks flow equivalence make THREADS=1 own-checks CHECK_DATABASE=build/flow/final/classifier.odb
-
-# scripted change of the routed design and its proof against the patched RTL
-step eco flow early make THREADS=2 eco1
-step eco_equivalence eco "" make THREADS=2 eco1-equiv
+step rules flow floorplan make THREADS=1 fast-run-check-rules fast-run-check-rules-bad
+step equivalence flow rules make THREADS=1 fast-run-equiv-place
+step own_checks flow equivalence make THREADS=1 fast-ci-checks
 
 wait
 
