@@ -1,16 +1,22 @@
 # clock plan of a grade: after the tree is built, registers that capture a macro's read data are moved onto
 # the leaf net that clocks the macro, so that launch and capture share the whole tree down to the last buffer
-# and only the last wires stand apart in the derates. A leaf buffer left without loads is taken out.
+# and only the last wires stand apart in the derates. A leaf buffer left without loads is taken out. The
+# macro's leaf buffer then drives the registers too, which the tree builder placed beside the macro's clock
+# pin: it moves midway between that pin and the registers, and takes the stronger cell of the settings, so
+# that the edge at the registers stays as sharp as elsewhere in the tree.
 #   plan: pairs of a macro name's tail and the registers, named from the macro's parent, that go on its leaf
-proc share_macro_leaves {plan} {
+#   buffer: the cell of the shared leaf buffers
+proc share_macro_leaves {plan buffer} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  if {$master eq "NULL"} { error "clock_plan: no cell $buffer" }
   set registers [dict create]
   set macros {}
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
+    set cell [$inst getMaster]
+    if {[$cell isBlock]} {
       lappend macros $inst
-    } elseif {[$master isSequential]} {
+    } elseif {[$cell isSequential]} {
       # a register's name without the suffix that synthesis gives its flop
       regsub {\$_[A-Z0-9_]+_$} [plain_name $inst] {} name
       dict set registers $name $inst
@@ -24,13 +30,16 @@ proc share_macro_leaves {plan} {
     foreach {tail names} $plan {
       if {![string match "*.$tail" $name]} continue
       set parent [string range $name 0 end-[string length $tail]]
-      set leaf [[$macro findITerm clk] getNet]
+      set macro_pin [$macro findITerm clk]
+      set leaf [$macro_pin getNet]
       incr leaves
+      set register_pins {}
       foreach register $names {
         if {![dict exists $registers $parent$register]} {
           error "clock_plan: no register $parent$register beside $name"
         }
         set clock_pin [[dict get $registers $parent$register] findITerm CLK]
+        lappend register_pins $clock_pin
         set old [$clock_pin getNet]
         if {$old eq $leaf} continue
         $clock_pin disconnect
@@ -48,7 +57,26 @@ proc share_macro_leaves {plan} {
           incr removed
         }
       }
+      # the macro's leaf buffer: midway between the macro's clock pin and the middle of the registers
+      set driver NULL
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "NULL"} { error "clock_plan: $name has no leaf buffer" }
+      lassign [$macro_pin getAvgXY] found macro_x macro_y
+      set sum_x 0
+      set sum_y 0
+      foreach pin $register_pins {
+        lassign [$pin getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {($macro_x + $sum_x / [llength $register_pins]) / 2}]
+      set y [expr {($macro_y + $sum_y / [llength $register_pins]) / 2}]
+      $driver swapMaster $master
+      $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     }
   }
-  puts "clock_plan: $moved registers moved onto $leaves macro leaves, $removed leaf buffers taken out"
+  detailed_placement
+  puts "clock_plan: $moved registers moved onto $leaves macro leaves, $removed leaf buffers taken out, each macro's leaf buffer a $buffer midway between the macro and its registers"
 }

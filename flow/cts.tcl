@@ -55,7 +55,7 @@ detailed_placement
 # a grade's clock plan: registers that capture a macro's read data share the macro's leaf
 if {[info exists shared_leaves]} {
   source flow/clock_plan.tcl
-  share_macro_leaves $shared_leaves
+  share_macro_leaves $shared_leaves $shared_leaf_buffer
 }
 
 # port budgets move to the mean register arrival once the tree stands

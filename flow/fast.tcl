@@ -12,3 +12,5 @@ set shared_leaves {
   u_ram0.u_macro {lane_match[0] lane_match[1] lane_perr[0] lane_perr[1]}
   u_ram1.u_macro {lane_match[2] lane_match[3] lane_perr[2] lane_perr[3]}
 }
+# the macro's leaf buffer, which then drives the lane registers too: the tree's strongest leaf cell but one
+set shared_leaf_buffer BUFx16f_ASAP7_75t_SL
