@@ -28,7 +28,7 @@ FAST_OWN_CHECKS := fast-check-pins check-rules check-floorplan check-route-marke
 # signoff hold against release 1.1's, and the rules and the proof, which CI runs as steps of their own
 FAST_CI_CHECKS := $(filter-out fast-check-pins check-rules equiv-place,$(FAST_OWN_CHECKS))
 
-.PHONY: fast-ci-checks fast fast-sources fast-design fast-layout fast-outputs fast-own-checks fast-own-checks-run fast-check-pins \
+.PHONY: fast-ci-checks fast-netlist fast fast-sources fast-design fast-layout fast-outputs fast-own-checks fast-own-checks-run fast-check-pins \
 	fast-check-four-state fast-views-commit fast-budget
 
 ifneq ($(FLOW_DIR),$(FAST_FLOW_DIR))
@@ -92,7 +92,10 @@ fast-check-pins: $(FLOW_DIR)/floorplan/3_pins.odb
 	@[ -f $(FAST_PINS_REFERENCE) ] || { echo "fast-check-pins: no $(FAST_PINS_REFERENCE), build release 1.1 first (make eco1)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/compare_pins.py $(FAST_PINS_REFERENCE) $(FAST_PINS_DEF) > $(CHECKS_DIR)/pins.log; status=$$?; \
-	  tail -2 $(CHECKS_DIR)/pins.log; exit $$status
+	  cat $(CHECKS_DIR)/pins.log; exit $$status
+
+# the routed netlist that the scan, equivalence and bench checks read, by name for the sign-off run's faults
+fast-netlist: $(CHECK_NETLIST)
 
 fast-check-four-state:
 	$(MAKE) --no-print-directory -C tests/smoke four-state BUILD_DIR=$(abspath $(CHECKS_DIR))/four_state \

@@ -128,7 +128,7 @@ needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/f
 
 [[fault]]
 name = "fast_scan_cut_link"
-build = "make fast-run-$fast/checks/final/classifier.v FAST_DIR=$fast THREADS=1 && sed -i -f tests/cases/scan/cut_link.sed $fast/checks/final/classifier.v"
+build = "make fast-run-fast-netlist FAST_DIR=$fast THREADS=1 && sed -i -f tests/cases/scan/cut_link.sed $fast/checks/final/classifier.v"
 command = "make fast-run-check-scan FAST_DIR=$fast CHECK_DATABASE=$fast/flow/final/classifier.odb THREADS=1"
 says = "scan_shift: FAIL, chains not carrying the pattern: 1"
 needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/place/*.odb", "$fast/flow/cts/*.odb", "$fast/flow/route/*.odb", "$fast/flow/final/*.odb"]
@@ -157,7 +157,7 @@ needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/f
 # exit code 1 of the equivalence check is a difference, and any other code no answer
 [[fault]]
 name = "fast_equiv_one_gate"
-build = "make fast-run-$fast/checks/final/classifier.v FAST_DIR=$fast THREADS=1 && sed -i -f tests/cases/equiv/one_gate.sed $fast/checks/final/classifier.v"
+build = "make fast-run-fast-netlist FAST_DIR=$fast THREADS=1 && sed -i -f tests/cases/equiv/one_gate.sed $fast/checks/final/classifier.v"
 command = "make fast-run-equiv-place FAST_DIR=$fast CHECK_DATABASE=$fast/flow/final/classifier.odb THREADS=1"
 says = "equiv-place] Error 1"
 needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/place/*.odb", "$fast/flow/cts/*.odb", "$fast/flow/route/*.odb", "$fast/flow/final/*.odb", "$fast/flow/synth/stages/*"]
@@ -179,7 +179,7 @@ needs = ["$fast/flow/final/*.odb", "$fast/views/classifier_*.lib", "$fast/views/
 # the locked bench on the grade's routed netlist: its first run on a netlist with result_valid cut from its driver
 [[fault]]
 name = "fast_bench_netlist_cut_output"
-build = "make fast-run-$fast/checks/final/classifier.v FAST_DIR=$fast THREADS=1 && sed -i -f tests/cases/bench_netlist/cut_result_valid.sed $fast/checks/final/classifier.v"
+build = "make fast-run-fast-netlist FAST_DIR=$fast THREADS=1 && sed -i -f tests/cases/bench_netlist/cut_result_valid.sed $fast/checks/final/classifier.v"
 command = "make fast-run-fast-bench-netlist FAST_DIR=$fast FAST_BENCH_RUNS=1 THREADS=1"
 says = "fast-bench-netlist: FAIL +test=tables"
 needs = ["$fast/flow/synth/classifier.v", "$fast/flow/floorplan/*.odb", "$fast/flow/place/*.odb", "$fast/flow/cts/*.odb", "$fast/flow/route/*.odb", "$fast/flow/final/*.odb"]
