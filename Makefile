@@ -101,7 +101,7 @@ ROUTE_DIR := $(FLOW_DIR)/route
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
-ROUTE_COMMON := flow/stage.tcl flow/reports.tcl flow/rules.tcl $(LAYOUT_COMMON) $(layout_hooks)
+ROUTE_COMMON := flow/stage.tcl flow/reports.tcl flow/rules.tcl flow/ports.tcl $(LAYOUT_COMMON) $(layout_hooks)
 
 .PHONY: cts global-route route final gds pictures check-rules check-rules-bad
 

@@ -14,3 +14,7 @@ set shared_leaves {
 }
 # the macro's leaf buffer, which then drives the lane registers too: the tree's strongest leaf cell but one
 set shared_leaf_buffer BUFx16f_ASAP7_75t_SL
+
+# the repairs after the tree may hang logic on a port's net beside its buffer (an AND2 on key_valid with the
+# leaf buffers above): such ports are buffered again after each repair before routing
+set rebuffer_ports 1

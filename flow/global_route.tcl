@@ -25,6 +25,11 @@ repair_design -slew_margin $slew_margin
 read_constraints
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# a grade buffers again the ports on which the repairs hung logic
+if {[info exists rebuffer_ports]} {
+  source flow/ports.tcl
+  buffer_bare_ports
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt -verbose
