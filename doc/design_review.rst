@@ -187,7 +187,8 @@ Release 1.2, give the figures.
        reconvergence credit; the grade's tree puts each bucket SRAM and the lane registers that read
        it on one leaf
      - the budget list of the release 1.0 database, and the grade's worst paths with the stock tree
-       (+10.2 ps) and with the planned tree (+27.6 ps), flow timing of the same netlist
+       (+10.2 ps) and with the planned tree (+29.3 ps in release 1.2's layout), flow timing of the
+       same netlist; sign-off slack of release 1.2
    * - G2
      - The pin script places every group from the macro boxes, so a moved bucket column moves pins
        that the grade must keep, and only the frozen check at sign-off would tell

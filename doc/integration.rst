@@ -75,7 +75,7 @@ What differs:
   ``core_clk`` keeps 45% of the period.
 - Clock insertion. The grade's tree is its own, with each bucket SRAM and the lane registers that
   read it on one leaf. The mean insertion at the port registers, nominal delays on extracted wires
-  (``make fast-run-clock-insertion`` on the build of commit 73dc4ca, against release 1.1's report):
+  (the clock insertion report of ``make fast`` on the build of commit aa4c61d, against release 1.1's):
 
   .. list-table::
      :header-rows: 1
@@ -84,30 +84,32 @@ What differs:
        - Release 1.2 (ps)
        - Release 1.1 (ps)
      * - core_clk, SS
-       - 307.7
+       - 306.5
        - 315.8
      * - core_clk, FF
-       - 205.2
+       - 204.0
        - 208.2
      * - bus_clk, SS
-       - 211.3
+       - 210.6
        - 201.5
      * - bus_clk, FF
-       - 145.8
+       - 145.0
        - 139.2
      * - apb_pclk, SS
-       - 102.4
+       - 103.2
        - 134.0
      * - apb_pclk, FF
-       - 70.4
+       - 71.1
        - 90.7
 
   The chip balances its clocks to these figures; the packet bus, whose neighbour's registers sit
-  outside the block, sees its clock 9.8 ps later at SS than in release 1.1.
+  outside the block, sees its clock 9.1 ps later at SS than in release 1.1, and the APB registers
+  theirs 30.8 ps earlier.
 - The timing models ``views/1.2/classifier_<mode>_<corner>.lib`` are written from the grade's routed
   database at 645 ps, one session a corner and with no driving cell on the clock ports, and their
   input hold arcs are raised as release 1.1's are, never kinder than the block behind any buffer or
-  inverter of the kit (`Input hold of the timing models`_). Their tables lie on other indices than
+  inverter of the kit (`Input hold of the timing models`_), by up to 10.22 ps at SS and 8.59 ps at
+  FF (``pbus_in[280]``). Their tables lie on other indices than
   release 1.1's, so they were not compared arc by arc with release 1.1's; the project's model check
   held each against the block's own timing at its ports, within 0.8 ps for setup and hold.
 - The GDS, netlist, SPEF and resolved constraints are the grade's, in ``build/fast/flow/final/`` and

@@ -699,3 +699,124 @@ The makes that share one build are kept apart only by the step order: each step 
 files it shares are built, and no lock stops two makes from writing the same target. A step started
 out of that order, or a shared file changed under a running step, could rebuild a file beside
 another make; this has not been seen, nor tried on purpose.
+
+Release 1.2: the 1.55 GHz grade
+-------------------------------
+
+The grade lays out release 1.1's RTL afresh with the core clock at 645 ps, in release 1.1's outline and
+pins (``make fast``, into build/fast). Its settings, flow/fast.tcl, are read after the release's; its
+functional constraints are the release's at 645 ps with the key and result budgets at 261.9 and
+322.5 ps.
+
+Budget
+~~~~~~
+
+``make fast-budget`` lists the endpoint classes of release 1.0's routed database (rebuilt byte for
+byte from commit 2215a52) whose setup slack at 690 ps is under 45 ps, the 45 ps that the grade takes
+away (runs/fast_budget.txt). There are three classes and 11 endpoints, all from a bucket SRAM's read
+data to a lane register of the same channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst slack (ps)
+     - Data: SRAM, levels, cells + wires, setup
+     - Clock term (ps) = skew + spread - credit
+   * - ``u_ram0.u_macro`` to ``lane_match``
+     - 4
+     - +35.2
+     - 239.8, 11, 330.3 + 4.5, 26.0
+     - 34.2 = 2.4 + 44.2 (32.4 derate, 11.8 own) - 12.5
+   * - ``u_ram1.u_macro`` to ``lane_match``
+     - 6
+     - +35.9
+     - 239.8, 12, 326.4 + 5.5, 33.4
+     - 29.0 = 5.7 + 44.0 (33.4 derate, 10.6 own) - 20.7
+   * - ``u_ram1.u_macro`` to ``lane_perr``
+     - 1
+     - +40.5
+     - 239.8, 8, 323.2 + 13.4, 23.0
+     - 30.1 = 3.0 + 42.5 (32.0 derate, 10.5 own) - 15.3
+
+The skew is that of the mean of the early and late arrivals at the two clock pins. The spread is half
+the early-late difference at each pin, summed: the 5% derates, and the timer's own early and late
+delays (about 11 ps), which remain when every derate is taken off. The credit is the reconvergence
+credit of the shared tree. Launch and capture part after the third of twelve levels of a tree of 310
+to 345 ps, so nearly all of the spread stands apart; rebalancing the arrivals could gain at most the
+2.4 to 5.7 ps of skew. The budget therefore had to come from sharing the tree.
+
+Layout runs
+~~~~~~~~~~~
+
+Each run is the whole flow at 8 threads from synthesis at 645 ps (about 2.5 minutes to the final
+database), flow timing on extracted wires; the worst classes of each are in runs/fast_stock_tree.txt
+and runs/fast_planned_tree.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (flow settings)
+     - Setup SS after the tree / global route / final (ps)
+     - Hold FF (ps)
+     - core_clk latency SS (ps), skew
+     - Cells, SLVT, hold buffers
+     - Decision
+   * - A: release settings at 645 ps, stock tree
+     - -44.3 / +0.9 / +10.2
+     - +16.9
+     - 298.0 to 333.8, 35.8
+     - 77,145, 13.9%, 9,585
+     - the lane paths bind: +10.2 ps, clock term 41.8 ps
+   * - B: A with each bucket SRAM's lane registers moved onto the SRAM's leaf after the tree
+     - -34.8 / +15.6 / +27.6
+     - +17.7
+     - 299.3 to 340.9, 41.6
+     - 77,650, 11.3%, 10,045
+     - taken; the lane paths' clock term falls to about -5 ps and they leave the worst list
+   * - C: B with the tree aimed at 50 ps edges at the registers (fewer levels)
+     - -40.3 / +15.3 / +22.2
+     - +17.6
+     - 285.7 to 330.7, 45.0
+     - 76,352, 15.9%, not counted
+     - not taken: 13 ps less insertion, but slower edges cost 5 ps of setup and 3 ps of skew
+   * - D: B with each shared leaf buffer a BUFx16f midway between the SRAM's clock pin and its lane
+       registers
+     - -34.9 / +18.6 / +27.7
+     - +17.7
+     - 299.3 to 350.0, 50.7
+     - 79,823, 17.2%, 12,194
+     - taken, but a repair at the global routes hung an AND2 on ``key_valid`` beside its port buffer
+   * - E: D with a buffer on every signal port and each port net kept from the repairs
+     - -77.8 / -26.0 / -11.8
+     - +18.3
+     - 305.8 to 341.5, 35.7
+     - 78,836, 13.3%, 10,313
+     - not taken: the extra buffer on every port and the kept port nets cost 40 ps
+   * - F: D with the ports on which a repair hung logic buffered again after the repairs of the tree
+       and global-route stages (one port, at the global routes)
+     - -34.9 / +14.4 / +29.3
+     - +17.6
+     - 298.3 to 350.4, 52.1
+     - 79,858, 17.2%, 12,228
+     - taken (release 1.2)
+
+The first sign-off run of B (all groups, commit 73dc4ca) passed every check of the layout but found
+the clock pin slew at the lane registers of channel 8 at 59.85 ps at TT, against the limit of 60: the
+tree builder had placed each SRAM's leaf buffer beside the SRAM's clock pin, up to 100 um from the lane
+registers that B hung on it. D moves that buffer midway and makes it a BUFx16f; the worst clock pin
+slew at TT falls to about 44 ps by the project's own reading (build/fast, commit bd356c6). The SRAMs'
+clocks then arrive up to 15 ps later, which raised the skew by 9 ps and the hold buffers on the SRAM
+inputs by 2,149. The same run found two faults whose make target took a path and a pin comparison that
+did not print the difference it found; both were mended, and a faults run caught all 15. A check of
+the clock and electrical groups on D then found ``key_valid`` meeting an AND2 beside its port buffer,
+which a repair at the global routes had hung there; E and F are the two answers tried.
+
+Worst paths of F, flow timing (runs/fast_planned_tree.txt, 16 endpoints under 40 ps in 8 classes): a
+scan input into a channel's address register (+29.3 ps, port budget of 45%), a trie SRAM to its entry
+range and error registers (+29.9 and +30.8 ps), and the bucket SRAM to lane match classes (+31.4 and
++32.8 ps, clock terms 8.6 and 6.6 ps where run A had 41.8 and 31.0). No useful skew was used, and
+neither the RTL nor the sizing and threshold choices of the compare cone were set by hand. In run A
+the synthesis at 645 ps had already given the compare cone 301.2 ps of cells and wires, where release
+1.0 has 334.8.
