@@ -31,3 +31,19 @@ classifier-eco1,setup_slack_ns,0.03439
 classifier-eco1,synth_cells,56685
 classifier-eco1,timed_endpoints,62612
 classifier-eco1,wire_length_um,1.63873e+06
+classifier_fast,bench_cycles,24133
+classifier_fast,bench_latency_cycles,17
+classifier_fast,bench_mkeys_per_s,386
+classifier_fast,cell_area_um2,10520.3
+classifier_fast,core_area_um2,161691
+classifier_fast,die_area_um2,161691
+classifier_fast,excepted_endpoints,1136
+classifier_fast,exceptions,26
+classifier_fast,hold_slack_ns,0.015021
+classifier_fast,max_delays_ns,15.645
+classifier_fast,period_ns,0.645
+classifier_fast,power_mw,366.584
+classifier_fast,setup_slack_ns,0.030314
+classifier_fast,synth_cells,56694
+classifier_fast,timed_endpoints,62612
+classifier_fast,wire_length_um,1.60998e+06
