@@ -92,6 +92,14 @@ Runs
      - 0
      - 0
      - 74,953
+   * - release 1.2 at 645 ps, clean checkout of commit 4575627, ``--release``
+     - sign-off
+     - +30.3
+     - 0
+     - +15.0 func, +15.0 shift
+     - 0
+     - 0
+     - 79,858
 
 First placement
 ---------------
@@ -820,3 +828,106 @@ range and error registers (+29.9 and +30.8 ps), and the bucket SRAM to lane matc
 neither the RTL nor the sizing and threshold choices of the compare cone were set by hand. In run A
 the synthesis at 645 ps had already given the compare cone 301.2 ps of cells and wires, where release
 1.0 has 334.8.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on a clean checkout of commit 4575627, beside the
+locked files so that lock was judged, built all three releases to GDS and views in 149 minutes. It gave
+SIGNOFF PASS for release 1.0 (31 passed) and release 1.1 (32 passed) with the release bars, and every
+own check passed on the three routed databases (8, 10 and 12). For release 1.2 every check passed but
+faults, none of whose 15 faults ran: the disk filled as the sign-off command copied the project for
+them ("No space left on device"). Old build folders of earlier runs were removed (42 GB), and the
+grade's whole sign-off run was repeated on the same build of the same checkout with the release bars,
+as ``make signoff`` runs it: SIGNOFF PASS, nothing open, in 39 minutes. Release 1.0's routed
+database is byte for byte that of the release run of 5894b87, release 1.1's DEF that of the same run,
+and release 1.2's DEF and views equal those built in the working checkout.
+
+.. code-block:: text
+
+   SIGNOFF PASS classifier: 31 passed; not applicable: frozen, antenna, levels
+   own-checks: 8 passed, 0 failed
+   SIGNOFF PASS classifier-eco1: 32 passed; not applicable: antenna, levels
+   eco1-own-checks: 10 passed, 0 failed
+   PASS  rebuilt      5 of 5 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       15 of 15 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS classifier_fast: 32 passed; not applicable: antenna, levels
+   fast-own-checks: 12 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release run)
+     - Release 1.2
+   * - setup, func, SS / TT / FF
+     - +30.3 / +122.0 / +151.5 ps
+   * - hold, func and shift, SS / TT / FF
+     - +36.6 / +23.2 / +15.0 ps
+   * - setup, shift, SS
+     - +4600.8 ps
+   * - clock pin slew at TT, core skew (sign-off figure)
+     - 44.6 ps, 47.3 ps
+   * - IR drop
+     - 1.12%
+   * - power, typical corner, workload at 645 ps
+     - 366.6 mW
+   * - throughput, latency
+     - 386.0 million keys/s, 17 cycles
+   * - coverage, mutants (all, control)
+     - 100% and 100%, 96.7% and 95%
+   * - core_clk skew, SS and FF (own check)
+     - 52.4 ps, 41.6 ps
+   * - SLVT share (own check)
+     - 17.16% of 79,858 cells
+   * - hold buffers in the routed design
+     - 12,228
+   * - DRC
+     - 0 violations on 330 windows; two more draws on the same layout (seeds 2 and 3) found no violation
+
+Not run or not judged: antenna (no antenna rules in the kit) and levels (no hardened block) were not
+applicable. The IR drop assumes ideal supplies at the M9 pins, SRAM timing and power rest on
+typical-only views, and flat timing of four instances was not run.
+
+Continuous integration of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI has the cores for one full-size layout at the thread count of ``make signoff``, and another thread
+count would change a release's routed database. It now lays out and judges release 1.2 in place of
+release 1.0: place, flow, floorplan, early, routing, constrained, routed (slack, structure, macros,
+grid), rules, equivalence and the grade's own checks, the locked bench on its routed netlist among
+them. Lock, design and bench run for all three configurations (function, function_releases with
+release 1.1's design and bench, function_fast). Release 1.0's layout, release 1.1's change of it, the
+pin comparison with release 1.1 and the whole sign-off runs are left to ``make signoff``.
+
+``.ci/run`` on a clean checkout of commit 4575627, with an empty home folder and the default budget
+(CI_THREADS=15, FLOW_THREADS=8): all 15 steps passed in 1301 s (22 minutes, 1303 s with the installs),
+within the 30-minute aim. The grade's repeated sign-off run (8 threads, its DRC and faults) still ran
+beside CI for CI's first 15 minutes, so the times are upper bounds of CI alone. The longest chain is
+place, flow and constrained, 1293 s; memory in use on the machine peaked at 31.9 GB, sampled every 15 s
+with that run beside. Against the CI of release 1.1 (1317 s), the flow step took 289 s where release
+1.0's took 173 s, with the other run beside it, and the bench runs of releases 1.1 and 1.2 add 229 s on
+the function threads after the mutants. In CI the pin comparison after the pin stage is left out with a
+line that says so, since release 1.1 is not built there.
+
+.. code-block:: text
+
+   ci:   model            passed      5 s
+   ci:   function         passed    525 s
+   ci:   sources          passed      1 s
+   ci:   function_releases passed    109 s
+   ci:   function_fast    passed    120 s
+   ci:   place            passed     64 s
+   ci:   flow             passed    289 s
+   ci:   floorplan        passed     97 s
+   ci:   early            passed    297 s
+   ci:   routing          passed    683 s
+   ci:   constrained      passed    940 s
+   ci:   routed           passed    353 s
+   ci:   rules            passed    131 s
+   ci:   equivalence      passed     25 s
+   ci:   own_checks       passed    328 s
+   ci:   whole                     1301 s
+   15 passed, 0 failed
