@@ -12,9 +12,11 @@ PLACE_DIR := $(FLOW_DIR)/place
 PLACED_DEF := $(PLACE_DIR)/$(DESIGN).def
 # a speed grade's own settings, read after the release's; none for the releases themselves
 GRADE_SETTINGS ?=
+# settings files that a grade's own file reads first
+GRADE_INCLUDES ?=
 # the scripts that time a database read the functional constraints and a grade's settings from these
 export FUNC_SDC GRADE_SETTINGS
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(FUNC_SDC) $(GRADE_SETTINGS)
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(FUNC_SDC) $(GRADE_SETTINGS) $(GRADE_INCLUDES)
 
 include tools/tools.mk
 
@@ -36,7 +38,7 @@ endef
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC) $(GRADE_SETTINGS)))
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC) $(GRADE_SETTINGS) $(GRADE_INCLUDES)))
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(synthesize)
 
@@ -70,7 +72,7 @@ $(eval $(call content_stamp,$(PLACE_DIR)/1_scan.sha256,$(FLOORPLAN_DIR)/5_tracks
 $(PLACE_DIR)/1_scan.odb: $(PLACE_DIR)/1_scan.sha256
 	$(call layout,flow/scan_chains.tcl,$(FLOORPLAN_DIR)/5_tracks.odb,$(basename $@))
 
-$(eval $(call content_stamp,$(PLACE_DIR)/$(DESIGN).sha256,$(PLACE_DIR)/1_scan.odb flow/place.tcl flow/rules.tcl $(LAYOUT_COMMON)))
+$(eval $(call content_stamp,$(PLACE_DIR)/$(DESIGN).sha256,$(PLACE_DIR)/1_scan.odb flow/place.tcl flow/spares.tcl flow/rules.tcl $(LAYOUT_COMMON)))
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/$(DESIGN).sha256
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/1_scan.odb,$(basename $@))
 
@@ -101,13 +103,15 @@ ROUTE_DIR := $(FLOW_DIR)/route
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
-ROUTE_COMMON := flow/stage.tcl flow/reports.tcl flow/rules.tcl flow/ports.tcl $(LAYOUT_COMMON) $(layout_hooks)
+ROUTE_COMMON := flow/stage.tcl flow/reports.tcl flow/rules.tcl flow/ports.tcl flow/hold.tcl flow/spares.tcl $(LAYOUT_COMMON) \
+	$(layout_hooks)
 
 .PHONY: cts global-route route final gds pictures check-rules check-rules-bad
 
 cts: $(CTS_DIR)/$(DESIGN).odb
 
-$(eval $(call content_stamp,$(CTS_DIR)/$(DESIGN).sha256,$(PLACE_DIR)/$(DESIGN).odb flow/cts.tcl flow/clock_plan.tcl $(ROUTE_COMMON)))
+$(eval $(call content_stamp,$(CTS_DIR)/$(DESIGN).sha256,$(PLACE_DIR)/$(DESIGN).odb flow/cts.tcl flow/clock_plan.tcl flow/scan.tcl flow/scan_order.tcl \
+	$(ROUTE_COMMON)))
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/$(DESIGN).sha256
 	$(call layout,flow/cts.tcl,$(PLACE_DIR)/$(DESIGN).odb,$(basename $@))
 
@@ -126,9 +130,20 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/$(DESIGN).sha256
 # final: the database, DEF and netlist, and the timing of each mode on extracted wires
 final: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/func_slack.rpt $(FINAL_DIR)/shift_slack.rpt
 
-$(eval $(call content_stamp,$(FINAL_DIR)/$(DESIGN).sha256,$(ROUTE_DIR)/$(DESIGN).odb flow/final.tcl $(ROUTE_COMMON)))
+# a grade may change the routed database by script before the final stage
+ROUTED_ECO ?=
+ROUTED_DATABASE := $(if $(ROUTED_ECO),$(ROUTE_DIR)/2_eco.odb,$(ROUTE_DIR)/$(DESIGN).odb)
+
+ifneq ($(ROUTED_ECO),)
+$(eval $(call content_stamp,$(ROUTE_DIR)/2_eco.sha256,$(ROUTE_DIR)/$(DESIGN).odb $(ROUTED_ECO) $(SHIFT_SDC) $(ROUTE_COMMON)))
+$(ROUTE_DIR)/2_eco.odb: $(ROUTE_DIR)/2_eco.sha256
+	SHIFT_SDC=$(SHIFT_SDC) $(call layout,$(ROUTED_ECO),$(ROUTE_DIR)/$(DESIGN).odb,$(basename $@))
+	@grep '^eco:' $(basename $@).log
+endif
+
+$(eval $(call content_stamp,$(FINAL_DIR)/$(DESIGN).sha256,$(ROUTED_DATABASE) flow/final.tcl $(ROUTE_COMMON)))
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/$(DESIGN).sha256
-	$(call layout,flow/final.tcl,$(ROUTE_DIR)/$(DESIGN).odb,$(basename $@))
+	$(call layout,flow/final.tcl,$(ROUTED_DATABASE),$(basename $@))
 
 $(eval $(call content_stamp,$(FINAL_DIR)/func.sha256,$(FINAL_DIR)/$(DESIGN).odb flow/report_timing.tcl $(ROUTE_COMMON)))
 $(FINAL_DIR)/func_slack.rpt: $(FINAL_DIR)/func.sha256
@@ -202,6 +217,8 @@ include scripts/integration.mk
 include scripts/eco_sources.mk
 include scripts/eco_layout.mk
 include scripts/fast.mk
+include scripts/fast2.mk
+include scripts/hold_cells.mk
 
 # continuous integration: every step of scripts/ci.sh, with a closing count
 .PHONY: ci

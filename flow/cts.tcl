@@ -2,6 +2,8 @@ source flow/stage.tcl
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/rules.tcl
+source flow/hold.tcl
+source flow/spares.tcl
 load_design $::env(STAGE_IN)
 read_constraints
 set report_dir [file dirname $::env(STAGE_OUT)]
@@ -31,7 +33,9 @@ detailed_placement
 # clock trees
 set_wire_rc -clock -layers $cts_leaf_layers
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $cts_max_skew
+set cts_args [list -max_skew $cts_max_skew]
+if {[info exists cts_buffers]} { lappend cts_args -buf_list $cts_buffers }
+clock_tree_synthesis {*}$cts_args
 report_cts -out_file $report_dir/cts.rpt
 
 # a root buffer beside its port lands in the edge row, where the M6 tracks within reach of its output
@@ -58,6 +62,14 @@ if {[info exists shared_leaves]} {
   share_macro_leaves $shared_leaves $shared_leaf_buffer
 }
 
+# a grade's scan links, taken leaf by leaf once the leaves are known
+if {[info exists scan_order_by_leaf]} {
+  source flow/scan.tcl
+  source flow/scan_order.tcl
+  order_scan_chains_by_leaf
+}
+if {[info exists spare_clusters]} { insert_spare_flops }
+
 # port budgets move to the mean register arrival once the tree stands
 set ::clock_tree_built 1
 read_constraints
@@ -70,7 +82,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 read_constraints
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin 1
 # a grade buffers again the ports on which the repairs hung logic
 if {[info exists rebuffer_ports]} {
   source flow/ports.tcl

@@ -2,6 +2,7 @@ source flow/stage.tcl
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/rules.tcl
+source flow/hold.tcl
 load_design $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_constraints
@@ -24,7 +25,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 read_constraints
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 # a grade buffers again the ports on which the repairs hung logic
 if {[info exists rebuffer_ports]} {
   source flow/ports.tcl

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/rules.tcl
+source flow/spares.tcl
 load_design $::env(STAGE_IN)
 read_constraints
 set report_dir [file dirname $::env(STAGE_OUT)]
@@ -7,6 +8,7 @@ set report_dir [file dirname $::env(STAGE_OUT)]
 set_routing_layers -signal $signal_layers
 pad_cells
 global_placement -timing_driven -density $place_density
+if {[info exists spare_clusters]} { insert_spare_gates }
 
 estimate_parasitics -placement
 repair_design
