@@ -218,6 +218,7 @@ include scripts/eco_sources.mk
 include scripts/eco_layout.mk
 include scripts/fast.mk
 include scripts/fast2.mk
+include scripts/spares.mk
 include scripts/hold_cells.mk
 
 # continuous integration: every step of scripts/ci.sh, with a closing count

@@ -5,8 +5,10 @@ import klayout.db as db
 import klayout.lay as lay
 
 # run as: klayout -zz -r scripts/unit_picture.py -rd def_file=DEF -rd lefs="..." -rd out=PNG
-# make unit-picture writes build/flow/final/units.png, and doc/images/classifier_units.png is a copy of it
+# make unit-picture writes build/flow/final/units.png, and doc/images/classifier_units.png is a copy of it;
+# -rd spares=1 marks the spare cell clusters on top (make spare-picture)
 def_path, lef_paths, png_path = def_file, lefs.split(), out  # noqa: F821
+show_spares = globals().get("spares", "") not in ("", "0")
 
 width_px = 800
 max_net_pins = 64
@@ -112,6 +114,15 @@ for (label, _, _), count in zip(groups, counts):
     print(f"unit_picture: {count:6d} cells  {label}")
 print(f"unit_picture: {unassigned:6d} cells without a unit")
 
+# spare cells by cluster, from their names (spare_<cluster>_<kind>_<n>)
+spare_clusters = {}
+if show_spares:
+    for name, (box, _) in cells.items():
+        match = re.match(r"spare_(.+?_\d+)_[a-z]+_\w+$", name)
+        if match:
+            spare_clusters.setdefault(match.group(1), []).append(box)
+    print(f"unit_picture: {sum(map(len, spare_clusters.values()))} spare cells in {len(spare_clusters)} clusters")
+
 # layout of plain boxes: one layer per group, the macros, their labels and the legend
 layout = db.Layout()
 top = layout.create_cell("units")
@@ -120,6 +131,7 @@ macro_layer = layout.layer(100, 0)
 outline_layer = layout.layer(101, 0)
 label_layer = layout.layer(102, 0)
 legend_layer = layout.layer(103, 0)
+spare_layer = layout.layer(104, 0) if show_spares else None
 
 for name, (box, group) in cells.items():
     if group is not None and name not in macros:
@@ -151,6 +163,8 @@ row_height = 16 / scale
 swatch = db.DVector(18 / scale, 10 / scale)
 entries = [(label, group_layers[index]) for index, (label, _, _) in enumerate(groups)]
 entries.append(("SRAM macro (Ln trie level, Bn bucket column)", macro_layer))
+if show_spares:
+    entries.append((f"spare cell cluster ({len(spare_clusters)})", spare_layer))
 rows = (len(entries) + 1) // 2
 for index, (label, layer) in enumerate(entries):
     corner = db.DPoint(die.left + (index // rows) * die.width() / 2,
@@ -181,6 +195,8 @@ styles = [(layer, color, color) for layer, (_, color, _) in zip(group_layers, gr
 # of the ground the text stands on
 styles += [(macro_layer, 0xE8E8E8, 0x000000), (outline_layer, 0x000000, 0x000000),
            (label_layer, 0xE8E8E8, 0xE8E8E8), (legend_layer, 0xFFFFFF, 0xFFFFFF)]
+if show_spares:
+    styles.append((spare_layer, 0x000000, 0x000000))
 for layer, fill, frame in styles:
     properties = lay.LayerProperties()
     properties.source_cellview = 0
@@ -190,6 +206,19 @@ for layer, fill, frame in styles:
     properties.dither_pattern = 0
     properties.width = 1
     view.insert_layer(view.end_layers(), properties)
+
+# each cluster as a ring of fixed size around its cells, which are a few pixels wide at this scale
+ring = 7 / scale
+for boxes in spare_clusters.values():
+    bound = db.DBox()
+    for box in boxes:
+        bound += box
+        top.shapes(spare_layer).insert(box)
+    centre = bound.center()
+    corner = db.DVector(ring, ring)
+    outline = db.DBox(centre - corner, centre + corner)
+    top.shapes(spare_layer).insert(db.DPath([outline.p1, db.DPoint(outline.left, outline.top), outline.p2,
+                                             db.DPoint(outline.right, outline.bottom), outline.p1], 2.5 / scale))
 
 area = db.DBox(die.left - margin, die.bottom - 2 * margin - rows * row_height, die.right + margin, die.top + margin)
 height_px = round(area.height() * scale)
