@@ -219,6 +219,7 @@ include scripts/eco_layout.mk
 include scripts/fast.mk
 include scripts/fast2.mk
 include scripts/spares.mk
+include scripts/release.mk
 include scripts/hold_cells.mk
 
 # continuous integration: every step of scripts/ci.sh, with a closing count
@@ -230,24 +231,61 @@ ci:
 .PHONY: views
 views: views-lef views-timing clock-insertion
 
-# the three releases from their sources to GDS and views: release 1.0, the change of release 1.1 on its
-# routed database, and the 1.55 GHz grade of release 1.2 laid out afresh; then the whole sign-off run of each
-# configuration and the own checks of each routed database; every part runs, and any failure fails the target
+# the four releases from their sources to GDS and views: release 1.0, the change of release 1.1 on its routed
+# database, and the 1.55 GHz grade laid out afresh as release 1.2 and as release 1.3. make signoff then signs
+# off release 1.3 (the whole sign-off run of its configuration and its own checks) and holds the routed DEF
+# and views of the earlier releases to the digests of their release run; make signoff-all signs off all four
+# releases. Every part runs, and any failure fails the target. The peak disk use of the run is written to
+# build/signoff/disk_peak.txt
 SIGNOFF_DIR ?= build/signoff/classifier
 SIGNOFF_FLAGS ?=
+SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR)
 
-.PHONY: signoff
-signoff:
-	$(MAKE) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) final gds views eco1 fast
-	@status=0; \
+# beside report.json and the logs, command lines and scripts of its tools, a whole sign-off run leaves copies
+# of the routed layout, its netlists and parasitics, the DRC windows, the IR, power and timing tables and the
+# simulator builds (obj/), and for each patched fault a run folder with another copy of the layout and bench
+# (faults/*/run), about 6 GB in all. The copies of the project in which the faults run are removed by the
+# sign-off command itself. No later step reads these files, and the faults of a later run copy every small
+# file of the build folder, so right after each whole run the simulator builds, the fault run folders and
+# every file over 1 MB but report.json are removed, which leaves about 100 MB. A failed check is read from
+# report.json and its log, and a run of that check alone (--only) into another folder brings its files back.
+# $(1) folder of the run
+trim_signoff = find $(1) \( -name obj -o -path '$(1)/faults/*/run' \) -prune -exec rm -rf {} +; \
+	find $(1) -type f -size +1024k ! -name report.json -delete
+
+signoff_layouts = $(MAKE) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) final gds views eco1 fast fast2
+
+signoff_earlier_releases = \
 	signoff run signoff/classifier.toml -j $(THREADS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) check-rules || status=1; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) own-checks \
-	  CHECK_DATABASE=$(FINAL_DIR)/$(DESIGN).odb || status=1; \
+	$(call trim_signoff,$(SIGNOFF_DIR)); \
+	$(SIGNOFF_MAKE) check-rules || status=1; \
+	$(SIGNOFF_MAKE) own-checks CHECK_DATABASE=$(FINAL_DIR)/$(DESIGN).odb || status=1; \
 	signoff run signoff/classifier_eco1.toml -j $(THREADS) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) --out $(ECO_SIGNOFF_DIR) \
 	  $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) eco1-own-checks || status=1; \
+	$(call trim_signoff,$(ECO_SIGNOFF_DIR)); \
+	$(SIGNOFF_MAKE) eco1-own-checks || status=1; \
 	signoff run signoff/classifier_fast.toml -j $(THREADS) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D fast=$(FAST_DIR) \
 	  --out $(FAST_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) fast-own-checks || status=1; \
+	$(call trim_signoff,$(FAST_SIGNOFF_DIR)); \
+	$(SIGNOFF_MAKE) fast-own-checks || status=1;
+
+signoff_release = \
+	signoff run signoff/classifier_fast2.toml -j $(THREADS) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D fast=$(FAST_DIR) \
+	  -D fast2=$(FAST2_DIR) --out $(FAST2_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	$(call trim_signoff,$(FAST2_SIGNOFF_DIR)); \
+	$(SIGNOFF_MAKE) fast2-own-checks || status=1; \
+	$(SIGNOFF_MAKE) check-release-digests || status=1;
+
+.PHONY: signoff signoff-all
+
+signoff:
+	@$(start_disk_sampler); \
+	$(signoff_layouts) || exit 1; \
+	status=0; $(signoff_release) \
+	exit $$status
+
+signoff-all:
+	@$(start_disk_sampler); \
+	$(signoff_layouts) || exit 1; \
+	status=0; $(signoff_earlier_releases) $(signoff_release) \
 	exit $$status

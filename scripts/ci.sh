@@ -57,50 +57,54 @@ signoff_partial() {
 }
 
 # CI has the cores for one full-size layout at the thread count of make signoff, which a release's routed
-# database depends on; it lays out and judges release 1.2, the 1.55 GHz grade, and keeps the lock, design
-# and bench of all three releases. Release 1.0's layout and release 1.1's change of it, which the grade's
-# frozen pins are judged against, are left to make signoff, which rebuilds them byte for byte.
+# database depends on; it lays out and judges release 1.3, the grade's production layout, and keeps the lock,
+# design and bench of all four releases. The layouts of releases 1.0, 1.1 and 1.2 are left to make signoff,
+# which rebuilds them, holds them to the digests of their release run and judges the frozen pins of release
+# 1.3 against release 1.2's.
 # At CI_THREADS=15 and FLOW_THREADS=8, the model tests (1 thread) and the function steps (4 and 3) run
 # beside place and flow (8), and floorplan (1) and early (2) on the placed design. After the flow, its 8
 # threads go to routing (4) and constrained (4), the function step's 4 to routed, the floorplan step's one
 # to rules, equivalence and own_checks in turn.
-# On a clean checkout of commit 4575627 with an empty home folder, all 15 steps passed in 1301 s (22 min),
-# inside the 30-minute aim, with another 8-thread run beside it for the first 15 minutes: model 5 s,
-# function 525, sources 1, function_releases 109, function_fast 120, place 64, flow 289, floorplan 97,
-# early 297, routing 683, constrained 940, routed 353, rules 131, equivalence 25, own_checks 328. The
-# longest chain is place, flow and constrained (1293 s).
+# The step times are those of release 1.2's CI. On a clean checkout of commit 4575627 with an empty home
+# folder, all 15 steps passed in 1301 s (22 min), inside the 30-minute aim, with another 8-thread run beside
+# it for the first 15 minutes: model 5 s, function 525, sources 1, function_releases 109,
+# function_fast 120, place 64, flow 289, floorplan 97, early 297, routing 683, constrained 940, routed 353,
+# rules 131, equivalence 25, own_checks 328. The longest chain was place, flow and constrained (1293 s).
+# The times of release 1.3, with its function_fast2 step, are still to be measured.
 
 step model "" "" python3 -m pytest -q tests/model
 step function "" "" signoff_partial classifier "$function_threads" --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function
-step sources "" "" make fast-design
-step function_releases sources function signoff_partial classifier_eco1 "$function_threads" --only design,bench \
+step sources "" "" make fast-design fast2-design
+step function_releases sources function signoff_partial classifier_eco1 "$function_threads" --only lock,design,bench \
   --out build/signoff/ci_function_eco1
-step function_fast sources function_releases signoff_partial classifier_fast "$function_threads" --only design,bench \
+step function_fast sources function_releases signoff_partial classifier_fast "$function_threads" --only lock,design,bench \
   --out build/signoff/ci_function_fast
+step function_fast2 sources function_fast signoff_partial classifier_fast2 "$function_threads" --only lock,design,bench \
+  --out build/signoff/ci_function_fast2
 
-# the grade's layout at full size: placement, then detailed routing, the final database and views
-step place sources "" make THREADS="$flow_threads" fast-run-place
-step flow place "" make THREADS="$flow_threads" fast
+# release 1.3 at full size: placement, then detailed routing, the final database and views
+step place sources "" make THREADS="$flow_threads" fast2-run-place
+step flow place "" make THREADS="$flow_threads" fast2
 
 # placed design against the floorplan and scan targets, and constraints before routing
-step floorplan place "" make THREADS=1 fast-run-check-floorplan fast-run-check-floorplan-bad
-step early place model signoff_partial classifier_fast 2 --early build/fast/flow/place/classifier.def \
+step floorplan place "" make THREADS=1 fast2-run-check-floorplan fast2-run-check-floorplan-bad
+step early place model signoff_partial classifier_fast2 2 --early build/fast2/flow/place/classifier.def \
   --out build/signoff/ci_early
 
 # routed design: every net routed with no open or short, slack, structure, constraints that reach every
 # endpoint and match real paths, legal macros and a connected grid
-step routing flow "" signoff_partial classifier_fast "$routing_threads" --only routing --out build/signoff/ci_routing
-step constrained flow "" signoff_partial classifier_fast "$constrained_threads" --only constrained,exceptions \
+step routing flow "" signoff_partial classifier_fast2 "$routing_threads" --only routing --out build/signoff/ci_routing
+step constrained flow "" signoff_partial classifier_fast2 "$constrained_threads" --only constrained,exceptions \
   --out build/signoff/ci_constrained
-step routed flow function_fast signoff_partial classifier_fast "$function_threads" --only slack,structure,macros,grid \
+step routed flow function_fast2 signoff_partial classifier_fast2 "$function_threads" --only slack,structure,macros,grid \
   --out build/signoff/ci_routed
 
 # routed design: manufacturability rules, equivalence to the RTL, own checks. own_checks comes after
 # equivalence, which writes the routed netlist that both read, and after floorplan, whose log it rewrites
-step rules flow floorplan make THREADS=1 fast-run-check-rules fast-run-check-rules-bad
-step equivalence flow rules make THREADS=1 fast-run-equiv-place
-step own_checks flow equivalence make THREADS=1 fast-ci-checks
+step rules flow floorplan make THREADS=1 fast2-run-check-rules fast2-run-check-rules-bad
+step equivalence flow rules make THREADS=1 fast2-run-equiv-place
+step own_checks flow equivalence make THREADS=1 fast2-ci-checks
 
 wait
 
