@@ -47,3 +47,19 @@ classifier_fast,setup_slack_ns,0.030314
 classifier_fast,synth_cells,56694
 classifier_fast,timed_endpoints,62612
 classifier_fast,wire_length_um,1.60998e+06
+classifier_fast2,bench_cycles,24133
+classifier_fast2,bench_latency_cycles,17
+classifier_fast2,bench_mkeys_per_s,386
+classifier_fast2,cell_area_um2,9959.38
+classifier_fast2,core_area_um2,161691
+classifier_fast2,die_area_um2,161691
+classifier_fast2,excepted_endpoints,1136
+classifier_fast2,exceptions,26
+classifier_fast2,hold_slack_ns,0.011886
+classifier_fast2,max_delays_ns,15.645
+classifier_fast2,period_ns,0.645
+classifier_fast2,power_mw,365.705
+classifier_fast2,setup_slack_ns,0.020792
+classifier_fast2,synth_cells,56694
+classifier_fast2,timed_endpoints,62612
+classifier_fast2,wire_length_um,1.62073e+06

@@ -185,10 +185,10 @@ command = "make fast2-run-fast-bench-netlist FAST2_DIR=$fast2 FAST_BENCH_RUNS=1 
 says = "fast-bench-netlist: FAIL +test=tables"
 needs = ["$fast2/flow/synth/classifier.v", "$fast2/flow/floorplan/*.odb", "$fast2/flow/place/*.odb", "$fast2/flow/cts/*.odb", "$fast2/flow/route/*.odb", "$fast2/flow/final/*.odb"]
 
-# the hold cells' area against its limit: a database whose delay cells are BUFx4 again, as in release 1.2
+# the hold cells' area against its limit: a database whose hold cells are all BUFx6f
 [[fault]]
-name = "fast2_hold_cells_buffers"
-build = "make -f tests/faults/plant.mk plant-hold-buffers FLOW_DIR=$fast2/flow CHECKS_DIR=$fast2/checks THREADS=1"
+name = "fast2_larger_hold_cells"
+build = "make -f tests/faults/plant.mk plant-larger-hold-cells FLOW_DIR=$fast2/flow CHECKS_DIR=$fast2/checks THREADS=1"
 command = "make fast2-run-hold-cells FAST2_DIR=$fast2 THREADS=1"
 says = "over the limit of 540"
 needs = ["$fast2/flow/synth/classifier.v", "$fast2/flow/floorplan/*.odb", "$fast2/flow/place/*.odb", "$fast2/flow/cts/*.odb", "$fast2/flow/route/*.odb", "$fast2/flow/final/*.odb"]

@@ -3,7 +3,7 @@ include Makefile
 PLANT_DIR := $(CHECKS_DIR)/planted
 plant_name = $(basename $(notdir $(1)))
 
-.PHONY: plant-slvt plant-weak-leaf plant-route-marker plant-hold-buffers
+.PHONY: plant-slvt plant-weak-leaf plant-route-marker plant-larger-hold-cells
 
 # these targets overwrite the flow's own databases, so they are run only in the copies of the project that
 # the sign-off run makes for its faults
@@ -25,5 +25,5 @@ plant-weak-leaf:
 plant-route-marker:
 	$(call plant_database,tests/cases/route/add_marker.tcl,$(ROUTE_DIR)/$(DESIGN).odb)
 
-plant-hold-buffers:
-	$(call plant_database,tests/cases/hold_cells/buffers_for_delay_cells.tcl,$(FINAL_DIR)/$(DESIGN).odb)
+plant-larger-hold-cells:
+	$(call plant_database,tests/cases/hold_cells/larger_hold_cells.tcl,$(FINAL_DIR)/$(DESIGN).odb)
