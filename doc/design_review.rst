@@ -219,3 +219,58 @@ Release 1.2, give the figures.
      - a trial of the lock check (``signoff lock``) with two project rows, one under classifier and
        one under classifier_fast: LOCK PASS, no row off the locked list; the rows were taken out
        again
+
+Release 1.3, the grade's production layout
+------------------------------------------
+
+The plan for release 1.3 (hold cells recovered at their causes, spare cells for metal-only fixes,
+goals on cell area and power) was examined once against release 1.2's routed design, the bucket
+channel's RTL, the scan and clock scripts and the sign-off command's notes. Five findings were upheld
+and are part of the release's work. Each row names the run that answers it; the run records, section
+Release 1.3, give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Run
+   * - P1
+     - Tied inputs and open outputs raise no structure finding, so an allow entry for the spares would
+       match nothing and fail; a spare flop under dont_touch stops the tree builder
+     - Serious
+     - No allow entry for spares. The gates go in after global placement under dont_touch, the flops
+       after the tree without it
+     - the structure check of the sign-off run (7 of 7, no new finding) and the tree stage of every
+       layout run with spares (G and H: 70 flops added after the tree)
+   * - P2
+     - Scan chains ordered by leaf move their ends, and a scan input is timed at 45% of the period and
+       feeds release 1.2's worst setup path; a synchroniser's two stages may be split
+     - Serious
+     - The chains keep their flops, their first and last flop and every synchroniser pair; only the
+       flops between the ends are taken again, leaf by leaf
+     - flow timing of run H (setup +15.9 ps), the crossings check and the scan shift through all 32
+       chains (own check) of the sign-off run
+   * - P3
+     - The write data comes from the entry copy behind its own clock gate and drives two macros;
+       moving those flops onto a macro's leaf bypasses the gate and clocks 1,536 flops every cycle
+     - Serious
+     - No register moves. A delay cell after each entry copy bit whose four write-data pins all miss
+       hold; moving the gate's clock onto the macros' branch was tried and not taken
+     - equivalence (own check and sign-off), the power figure of the sign-off run, the hold cells on
+       the macro inputs (runs D, E, H) and run C (core skew 131 ps)
+   * - P4
+     - A hold exception on the write data would hide real paths, because the lane select and clear
+       registers reload on every edge
+     - Serious
+     - No exception was added; the constraints are release 1.2's
+     - the exceptions check of the sign-off run
+   * - P5
+     - Meeting 10,200 um2 with about 130 um2 of spares needs the hold cells in area, not in count
+     - Serious
+     - The hold cells have an area limit of 540 um2 of their own, the spares share one tie a cluster,
+       and every layout run records its cell area
+     - the table of layout runs and the hold-cell check on release 1.3 (335.0 um2, limit 540)

@@ -119,6 +119,76 @@ The figures of this manual that come from release 1.0 hold for release 1.2 where
 not say otherwise, except the slack, skew, IR drop and power figures, which the README gives for the
 grade.
 
+Release 1.3
+-----------
+
+Release 1.3 is the production layout of the 1.55 GHz grade. It has release 1.2's function, clocks and
+port budgets, is laid out afresh from synthesis at 645 ps with far fewer hold cells, and carries spare
+cells for changes in metal alone. It drops into release 1.2's place on the chip.
+
+What the chip sees unchanged:
+
+- The abstract ``views/1.3/classifier.lef`` is byte for byte ``views/1.2/classifier.lef`` (and so
+  release 1.1's): outline, signal pins with their shapes, layers and order, supply pins and the
+  reserved M6 and M7 tracks. The pins are compared with release 1.2's routed DEF right after the pin
+  stage, 1,412 signal pins with 0 differences.
+- Ports, function, port budgets, latency, and the scan chains' ports, clocks, count and lengths.
+
+What differs:
+
+- Clock insertion. The tree is built from named SLVT buffers. The mean insertion at the port
+  registers, nominal delays on extracted wires (the clock insertion report of ``make fast2`` on the
+  build of commit e8ff3f4, against release 1.2's):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock, corner
+       - Release 1.3 (ps)
+       - Release 1.2 (ps)
+     * - core_clk, SS
+       - 289.2
+       - 306.5
+     * - core_clk, FF
+       - 189.6
+       - 204.0
+     * - bus_clk, SS
+       - 197.3
+       - 210.6
+     * - bus_clk, FF
+       - 133.9
+       - 145.0
+     * - apb_pclk, SS
+       - 106.7
+       - 103.2
+     * - apb_pclk, FF
+       - 72.6
+       - 71.1
+
+  The core and packet bus clocks arrive 11 to 17 ps earlier than in release 1.2, and the APB clock
+  1.5 to 3.5 ps later, so a chip balanced to release 1.2 must be balanced again.
+- The timing models ``views/1.3/classifier_<mode>_<corner>.lib`` are written from release 1.3's
+  routed database, one session a corner, with the input hold arcs raised as release 1.2's, by up to
+  10.05 ps at SS and 8.89 ps at FF (``pbus_in[229]``).
+- The order of the flops inside each scan chain. The chains keep their ports, flops, first and last
+  flop and lengths, but the flops between the ends follow the clock tree's leaves, so test patterns
+  must be generated from release 1.3's netlist.
+- 780 spare cells in 64 clusters, listed below. They are tied off and take no part in the function.
+- The GDS, netlist (with the spare cells), SPEF and resolved constraints are release 1.3's, in
+  ``build/fast2/flow/final/`` and ``build/fast2/views/`` (``make fast2``).
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds the gates that a change of a condition or a new status bit needs, one tie cell
+that holds every spare input low, and one or four non-scan flops. The spare flops are outside the
+scan chains, because the chains are stitched before placement and a spare flop used for a new
+function must not break a chain. The gates are held by dont_touch, the flops are not, and every spare
+is found by its name (``spare_*``). The clusters are drawn over the units in
+runs/images/classifier_fast2_spares.png.
+
+.. include:: spare_cells.rst
+
 Views
 -----
 

@@ -643,9 +643,56 @@ Macro hold
 
 The macros need 50 ps of hold in their typical view, about 60 ps with the 8 ps hold uncertainty
 (estimate), and no faster view exists, so the same figure is used at the fast corner. Address,
-enables and write enables come from registers beside the pins and get hold cells there. Write data
-gets its hold from ``rd_out``, whose earliest clock to output is 218 ps less 10%, 196 ps (estimate),
-and from the staged-entry copy register, so write data needs no hold cells.
+enables and write enables come from registers beside the pins and get hold cells there.
+
+Write data needs hold cells too. Its path from ``rd_out`` is safe, because the earliest clock to
+output is 218 ps less 10%, 196 ps (estimate). The entry copy and the lane select and clear registers
+(``write_clear`` and ``op_lane_low``) are clocked earlier than the macros, whose leaves end the tree.
+In release 1.2 the macros' clock pins took their edge 19.3 ps after the launching flops on average at
+the fast corner, or 48.2 ps between late capture and early launch before the common-path credit, so
+the write data took 4,124 hold cells (342 um2), 96% of them behind entry copy bits.
+
+Each entry copy bit reaches four write-data pins and each lane select and clear register all 512 of
+its channel. Where every pin that such a register reaches misses hold after the tree, a delay cell
+(``HB4xp67``) goes once after the register, ahead of the fan-out, while its setup slack at the slow
+corner stays above 100 ps, and the repair pads only what each pin still lacks. Moving the entry
+copy's clock gate onto the macros' branch of the tree would remove most of the need, but it raised
+the core skew to 131 ps, because the macros' leaves end the tree and the gate's own level came on
+top (release 1.3 layout run C).
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix needs gates within reach of the register that it changes. A changed condition
+takes two to four gates, so each cluster holds enough for two such changes: two each of NAND2, NOR2
+and INV, one each of BUF, AOI21, XOR2 and AO22 (the kit has no multiplexer cell), and one non-scan
+flop. A new status bit takes a flop and an AO22 in place of a multiplexer input of the APB read
+path, so the APB and table-operation clusters hold four of each. Each unit gets the fewest clusters
+that bring 90% of its registers within 50 um of one, which keeps the new wire out and back under
+about 17 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Units
+     - Clusters
+     - Contents of a cluster
+   * - 12 bucket channels, trie levels 1 to 4 and leaf decode, admission, issuer, issue FIFO, row
+       encoder, row combiner, result
+     - 62
+     - 11 cells
+   * - APB slave, table operations
+     - 2
+     - 17 cells
+
+Each cluster has one ``TIELOx1`` that ties every spare input, and the outputs are left open. The
+64 clusters hold 780 spare cells with their ties (84 um2, about 1% of the cells). The gates go in
+after global placement and are held by dont_touch. The flops go in after the tree, without
+dont_touch, because the tree builder would take a flop for a sink and stops on one that is
+dont_touch. They are outside the scan chains, since the chains are stitched before placement and a
+later fix can use a spare flop for a new function without breaking a chain. Every spare is named
+``spare_<cluster>_<kind>_<n>`` and its tie ``spare_<cluster>_tie_lo``.
 
 Throughput and latency
 ----------------------
