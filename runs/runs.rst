@@ -931,3 +931,184 @@ line that says so, since release 1.1 is not built there.
    ci:   own_checks       passed    328 s
    ci:   whole                     1301 s
    15 passed, 0 failed
+
+Release 1.3: the grade's production layout
+------------------------------------------
+
+Release 1.3 lays out release 1.1's RTL afresh at 645 ps in release 1.2's outline, macro field and pins
+(``make fast2``, into build/fast2), with hold cells recovered at their causes and spare cells for
+metal-only fixes. Its settings, flow/fast2.tcl, are read after the grade's. Synthesis gives the same
+netlist as release 1.2's, byte for byte.
+
+Hold-cell budget
+~~~~~~~~~~~~~~~~
+
+``make hold-cells`` follows every hold cell (instances ``hold*``) from the first of a chain to the
+pins where the chain ends, and takes the chain's class from the first register, macro or port that
+those pins reach through at most four levels of logic (runs/fast2_hold_budget.txt, release 1.2's
+routed database built from commit 0ae4d76). Release 1.2 has 12,228 hold cells (8,713 BUFx2, 3,507
+BUFx4 and 8 BUFx3, 993.8 um2) in 7,582 chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Chains
+     - Cells
+     - um2
+     - Mean clock arrival, fast corner, launch early / capture late (ps)
+   * - scan link (flop to the next flop's SI)
+     - 4,127
+     - 5,443
+     - 433.2
+     - 191.9 / 221.1
+   * - SRAM write data
+     - 1,820
+     - 4,124
+     - 341.8
+     - 192.6 / 233.6
+   * - SRAM address and control
+     - 284
+     - 834
+     - 71.1
+     - 195.1 / 231.4
+   * - register D input
+     - 1,349
+     - 1,825
+     - 147.4
+     - 193.3 / 222.0
+
+221 scan chains (496 cells) reach register D or write-data pins too and are counted as scan links.
+Two causes stand out. Of the scan links, 67% of those whose two flops hang on different leaves of the
+tree needed hold cells, and 1.5% of those on one leaf: the nominal skew of both groups lies within
+5 ps, and what they miss is the derate on the part of the tree that they don't share (about 29 ps
+between late capture and early launch). Of the write data, 96.5% of the cells (3,980) are launched by
+entry copy bits, 97 by ``write_clear`` and 33 by ``op_lane_low``; the macros' clock pins take their
+edge 19.3 ps after the launching flops on average, 48.2 ps derated. The margin of the repairs was set
+from release 1.2's routed hold: +15.2 ps in the flow's own timing (bus_clk) against +15.0 ps at
+sign-off, so a routed margin of 11 ps and 12 ps at the earlier stages.
+
+Layout runs
+~~~~~~~~~~~
+
+Each run is the whole flow at 8 threads from synthesis (C to F at 4 threads, C to the global routes
+only), flow timing on extracted wires. Cell area is that of the standard cells without tap, fill and
+decap, the spare cells included, as sign-off counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells, cell area (um2)
+     - Hold cells, um2
+     - Setup SS / hold FF (ps)
+     - core skew SS (ps)
+     - Decision
+   * - release 1.2
+     - 79,858, 10,520.3
+     - 12,228, 993.8
+     - +29.3 / +15.2
+     - 52.1
+     -
+   * - B: delay cells HB1xp67 to HB4xp67 freed for hold repair, margins 12 and 11 ps
+     - 78,142, 10,260.3
+     - 9,586, 610.1
+     - +14.2 / +11.4
+     - 44.7
+     - taken; 3,831 of the hold cells come from the routed repair
+   * - C: B with the chains in leaf order and the entry copy's clock gate on the macros' branch
+     - 70,509 at the global routes
+     - 3,154, 222.0
+     - +10.4 / +12.1
+     - 131.3
+     - not taken: the macros end the tree, so the gate's own level put channel 11's entry copy at
+       436.5 ps, and the longer nets above the macros made channels 10 and 11's macros 40 to 50 ps later
+   * - D: B with the chains in leaf order
+     - 72,407, 9,896.0
+     - 4,899, 331.5
+     - +14.1 / +14.1
+     - 52.9
+     - taken: links between leaves fall from 6,139 to 1,635, scan-link hold cells from 5,443 to 685
+   * - E: D with a delay cell after each write-data register whose every write-data pin misses hold
+     - 72,130, 9,874.5
+     - 4,680, 322.1
+     - +16.1 / +13.4
+     - 51.0
+     - taken: 509 delay cells after 1,560 registers
+   * - F: D with a hold margin of 15 ps before routing
+     - 72,746, 9,928.7
+     - 5,236, 353.2
+     - +23.2 / +14.3
+     - 48.1
+     - not taken: the routed repair added as many cells, and the earlier ones were larger
+   * - G: E with the spare cells
+     - 73,468, 9,992.6
+     - 5,569, 361.5
+     - +3.1 / +11.6
+     - 61.8
+     - not taken: left to pick its cells, the tree builder took RVT buffers, 55 to 80 ps slower at SS
+   * - H: G with the tree's cells named (SLVT buffers)
+     - 72,687, 9,959.4
+     - 4,807, 335.0
+     - +15.9 / +12.0
+     - 51.6
+     - taken (release 1.3)
+
+The lane select and clear registers need no delay at their outputs: after the tree, their best
+write-data pin met the margin with 15 to 100 ps to spare, so only entry copy bits take the delay. The
+routed change of run H (``flow/eco_routed.tcl``, the shift constraints and then the functional ones)
+found no end under the routed margin and added no cell.
+
+Hold cells of run H by class (``make fast2-own-checks``, build/fast2/checks/hold_cells.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 cells, um2
+     - Release 1.3 cells, um2
+   * - scan link
+     - 5,443, 433.2
+     - 1,678, 125.8
+   * - SRAM write data
+     - 4,124, 341.8
+     - 1,426, 99.1
+   * - SRAM address and control
+     - 834, 71.1
+     - 536, 39.7
+   * - register D input
+     - 1,825, 147.4
+     - 1,167, 70.4
+   * - all
+     - 12,228, 993.8
+     - 4,807, 335.0
+
+The scan-link class of run H holds 589 HB4xp67 delay cells after entry copy bits, whose nets carry the
+next flop's SI as well (597 chains reach both classes), so the write data's share is larger than its
+row shows.
+
+Sign-off runs of the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of run H (build of commit e8ff3f4's flow, 8 threads, 42 minutes) passed 30
+checks and failed two. The record check failed because runs/signoff.csv had no row for
+classifier_fast2 yet. Two of the 16 faults failed: while the run was in its faults, a make of the
+pictures rebuilt the whole layout from synthesis, because the comment of the spare-cell settings had
+changed after run H was built. The rebuilt DEF was byte for byte run H's, but the views were then
+older than the routed database (the timing-model fault's check refuses that), and the hold-cell
+fault's plant, which moved every delay cell to BUFx4, left 479.9 um2 of hold cells, under the limit.
+After ``make fast2`` wrote the views again (byte for byte the committed ones), a faults run caught 15
+of 16; the hold-cell plant now moves every hold cell to BUFx6f (700.9 um2), and the next faults run
+caught it too. A ``--record`` run on the groups that give the recorded figures wrote release 1.3's
+rows into runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed
+         cell_area_um2 : 9959.4 (at most 10200)
+         power_mw : 365.7 (at most 366.6)
+   PASS  slack        setup/func/SS : 0.020792 ns, g_chan[2].u_channel.op_lane_low[0] to u_ram1 wd_in[57]
+                      hold/func/FF : 0.011886 ns, u_pbus_stage2.data_out[511] to data_out[484]/SI
+   PASS  clocks       slew/func/TT : 47.267 ps (at most 60)
+   PASS  structure    7 of 7 items passed (0 [[allow]] names that match no finding)
+   PASS  frozen       ports, pins, pin_order, outline: 0 changes against release 1.2's DEF
