@@ -69,4 +69,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan_chain_report: chain $chain length $length [expr {$inversions % 2 ? "inverted" : "true"}]"
 }
 close $report
+
+# flops off the chains: the spare flops take no clock and stay free for a metal-only change, which would
+# otherwise have to break a chain to use one
+set outside {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [regexp {^(SDFH|ICG)} [$master getName]]} continue
+  lappend outside [string map {\\ {}} [$inst getName]]
+}
+set spares [lsearch -all -inline -glob $outside spare_*]
+set others [lsearch -all -inline -not -glob $outside spare_*]
+puts "scan_chain_report: [llength $outside] flops off the chains: [llength $spares] spare flops, free for a\
+  metal-only change, and [llength $others] others ([join [lrange $others 0 3] {, }][expr {[llength $others] > 4 ? ", ..." : ""}])"
 exit [expr {$failures ? 1 : 0}]
