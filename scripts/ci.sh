@@ -65,12 +65,11 @@ signoff_partial() {
 # beside place and flow (8), and floorplan (1) and early (2) on the placed design. After the flow, its 8
 # threads go to routing (4) and constrained (4), the function step's 4 to routed, the floorplan step's one
 # to rules, equivalence and own_checks in turn.
-# The step times are those of release 1.2's CI. On a clean checkout of commit 4575627 with an empty home
-# folder, all 15 steps passed in 1301 s (22 min), inside the 30-minute aim, with another 8-thread run beside
-# it for the first 15 minutes: model 5 s, function 525, sources 1, function_releases 109,
-# function_fast 120, place 64, flow 289, floorplan 97, early 297, routing 683, constrained 940, routed 353,
-# rules 131, equivalence 25, own_checks 328. The longest chain was place, flow and constrained (1293 s).
-# The times of release 1.3, with its function_fast2 step, are still to be measured.
+# On a clean checkout of commit 6d3aca2 with an empty home folder, all 16 steps passed in 1215 s (20 min),
+# inside the 30-minute aim: model 4 s, function 523, sources 3, function_releases 96, function_fast 100,
+# function_fast2 111, place 66, flow 236, floorplan 99, early 281, routing 607, constrained 899,
+# routed 351, rules 126, equivalence 22, own_checks 321. The longest chain is place, flow and
+# constrained (1201 s).
 
 step model "" "" python3 -m pytest -q tests/model
 step function "" "" signoff_partial classifier "$function_threads" --only lock,design,bench,coverage,mutants \
