@@ -5,11 +5,16 @@ RELEASE_DIGESTS := runs/release_digests.sha256
 BAD_DIGESTS := tests/cases/digests
 BAD_DIGESTS_DIR := $(CHECKS_DIR)/digests
 
-.PHONY: release-digests check-release-digests check-release-digests-bad
+.PHONY: release-digests release-digests-add check-release-digests check-release-digests-bad
 
 # the list's header names RELEASE_RUN as its source, which must be given when writing from any other build
 release-digests:
 	python3 scripts/release_digests.py write $(RELEASE_BUILD) $(RELEASE_DIGESTS) --source "$(RELEASE_RUN)"
+
+# a later release's digests, from the build of its own release run, which RELEASE_RUN must name
+release-digests-add:
+	@[ -n "$(RELEASE)" ] || { echo "release-digests-add: give RELEASE"; exit 1; }
+	python3 scripts/release_digests.py add $(RELEASE_BUILD) $(RELEASE_DIGESTS) --release $(RELEASE) --source "$(RELEASE_RUN)"
 
 check-release-digests:
 	@python3 scripts/release_digests.py check $(RELEASE_BUILD) $(RELEASE_DIGESTS)
