@@ -27,6 +27,7 @@ def main():
         bench[key] = [moved(path) for path in bench[key]]
     bench["plusargs"] = [moved_plusargs(entry) for entry in bench["plusargs"]]
     design["model"] = moved(design["model"])
+    design["spec"] = moved(design["spec"])
 
     sys.stdout.write(json.dumps(design, indent=2) + "\n")
     return 0
