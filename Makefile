@@ -219,6 +219,7 @@ include scripts/eco2_sources.mk
 include scripts/eco_layout.mk
 include scripts/fast.mk
 include scripts/fast2.mk
+include scripts/eco_checks.mk
 include scripts/spares.mk
 include scripts/release.mk
 include scripts/hold_cells.mk
