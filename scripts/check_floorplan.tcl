@@ -360,6 +360,9 @@ dict for {chain clock} $plan {
   }
   incr stitched $length
 }
+# a routed database also holds flops placed off the chains on purpose (spare flops), which the caller names
+set extra_excluded [expr {[info exists ::env(SCAN_EXCLUDED)] ? $::env(SCAN_EXCLUDED) : {}}]
+set off_chains 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]} continue
@@ -369,6 +372,13 @@ foreach inst $cells {
     if {[string match $pattern $name]} { set excluded 1 }
   }
   if {$excluded} continue
+  foreach pattern $extra_excluded {
+    if {[string match $pattern $name]} { set excluded 1 }
+  }
+  if {$excluded} {
+    incr off_chains
+    continue
+  }
   if {![string match SDF* $master]} {
     violation scan "$name is a $master, not a scan flop"
   } elseif {![dict exists $on_chain $inst]} {
@@ -376,6 +386,9 @@ foreach inst $cells {
   }
 }
 puts "check_floorplan: $stitched flops on [dict size $plan] chains"
+if {[llength $extra_excluded]} {
+  puts "check_floorplan: $off_chains flops off the chains by name ($extra_excluded)"
+}
 
 if {$violations} {
   puts "check_floorplan: FAIL, $violations violations"

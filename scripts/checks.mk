@@ -26,11 +26,14 @@ $(CHECKS_DIR)/%/$(DESIGN).v: $(FLOW_DIR)/%/$(DESIGN).odb scripts/write_netlist.t
 	@mkdir -p $(@D)
 	NETLIST=$@ $(call read_database,scripts/write_netlist.tcl,$<,$(@D)/netlist.log)
 
-# equivalence with the RTL, guided by the stages of the synthesis behind the netlist
+# equivalence with the RTL, guided by the stages of the synthesis behind the netlist; EQUIV_RENAME lists
+# instances (OLD=NEW) that the copy of the netlist takes under the register names of that synthesis
+EQUIV_RENAME ?=
 # $(1) netlist, $(2) folder
 define prove_equal
 	rm -rf $(2) && mkdir -p $(2)/in
-	python3 scripts/netlist_copy.py $(1) $(2)/in/net.v --top $(DESIGN) --internal scan_out > $(2)/copy.log
+	python3 scripts/netlist_copy.py $(1) $(2)/in/net.v --top $(DESIGN) --internal scan_out \
+	  $(foreach pair,$(EQUIV_RENAME),--rename '$(pair)') > $(2)/copy.log
 	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
 	@$(call equiv_reference,$(2)/in) > $(2)/reference.log 2>&1 || { tail -5 $(2)/reference.log; exit 1; }
 	@$(call equiv_job,$(2)/job.yaml)

@@ -15,7 +15,7 @@ CLIP_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CLIP_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 BAD_CLIP := tests/cases/drc_clip
 
-.PHONY: compare-supply compare-supply-bad drc-clip drc-clip-bad
+.PHONY: compare-supply compare-supply-bad drc-clip drc-clip-nets drc-clip-bad
 
 # every supply net of SPECIALNETS, shape for shape, and the vias that it uses
 compare-supply:
@@ -52,6 +52,15 @@ drc-clip:
 	@mkdir -p $(CLIP_DIR) && rm -f $(CLIP_DIR)/report.txt
 	@$(call drc_clip,$(CLIP_GDS),$(CLIP_DIR)); status=$$?; \
 	  [ $$status -eq 0 ] && grep -qx 'drc_clip: PASS' $(CLIP_DIR)/report.txt
+
+# the changed nets alone, into CLIP_NETS_DIR/changed_nets.txt
+CLIP_NETS_DIR ?= $(CLIP_DIR)
+
+drc-clip-nets:
+	$(clip_inputs)
+	@mkdir -p $(CLIP_NETS_DIR)
+	@$(call drc_clip,$(CLIP_GDS),$(CLIP_NETS_DIR),--nets-only) > $(CLIP_NETS_DIR)/nets.log || \
+	  { cat $(CLIP_NETS_DIR)/nets.log; exit 1; }
 
 # a short M2 block 10 nm from a changed wire in a copy of the changed GDS
 drc-clip-bad:

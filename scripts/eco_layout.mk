@@ -62,6 +62,9 @@ eco1-own-checks-run:
 	  else failed=$$((failed + 1)); echo "eco1-own-checks: $$check failed"; fi; \
 	done; echo "eco1-own-checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+endif
+
+# checks that read the sub-make's folders, also for the layouts of later releases that share them
 eco1-check-floorplan:
 	@mkdir -p $(CHECKS_DIR)
 	@PLACED_DEF=$(CHECKS_DIR)/placed.def $(call read_database,scripts/write_placed_def.tcl,$(CHECK_DATABASE),$(CHECKS_DIR)/placed_def.log) || \
@@ -73,5 +76,3 @@ eco1-check-floorplan:
 eco1-check-four-state:
 	$(MAKE) --no-print-directory -C tests/smoke four-state BUILD_DIR=$(abspath $(CHECKS_DIR))/four_state \
 	  THREADS=$(THREADS) RTL="$(abspath $(RTL_FILES))"
-
-endif

@@ -98,6 +98,9 @@ fast-check-pins: $(FLOW_DIR)/floorplan/3_pins.odb
 # the routed netlist that the scan, equivalence and bench checks read, by name for the sign-off run's faults
 fast-netlist: $(CHECK_NETLIST)
 
+endif
+
+# checks that read the sub-make's folders, also for the layouts of later releases that share them
 fast-check-four-state:
 	$(MAKE) --no-print-directory -C tests/smoke four-state BUILD_DIR=$(abspath $(CHECKS_DIR))/four_state \
 	  THREADS=$(THREADS) RTL="$(abspath $(RTL_FILES))"
@@ -146,5 +149,3 @@ fast-bench-netlist-bad: $(CHECK_NETLIST)
 	@grep -q 'fast-bench-netlist: FAIL' $(CHECKS_DIR)/bad/bench_netlist.log || \
 	  { tail -5 $(CHECKS_DIR)/bad/bench_netlist.log; echo "$@: failed for another reason"; exit 1; }
 	@echo "$@: failed as expected"
-
-endif

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist without its taps, fill and decap, with some output ports made internal wires."""
+"""Copy a flat netlist without its taps, fill and decap, with some output ports made internal wires and some
+instances renamed."""
 
 import argparse
 import re
@@ -14,7 +15,15 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--internal", action="append", default=[], help="output port made internal")
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="instance renamed, such as a spare flop that a metal-only change made a register")
     args = parser.parse_args()
+
+    renames = dict(pair.split("=", 1) for pair in args.rename)
+    renamed = set()
+
+    def instance_name(name):
+        return f"\\{name} " if re.search(r"[^\w]", name) else name
 
     internal = set(args.internal)
     found = set()
@@ -50,13 +59,23 @@ def main():
             if PHYSICAL.match(line):
                 dropped += 1
                 continue
+            if renames:
+                instance = re.match(r"(\s*\w+\s+)(\\\S+|\w+)(\s*\()", line)
+                if instance and instance.group(2).lstrip("\\") in renames:
+                    old = instance.group(2).lstrip("\\")
+                    line = instance.group(1) + instance_name(renames[old]) + instance.group(3) + line[instance.end():]
+                    renamed.add(old)
             target.write(line)
 
+    if renamed != renames.keys():
+        print(f"netlist_copy: no instance {' '.join(sorted(renames.keys() - renamed))}", file=sys.stderr)
+        return 1
     missing = internal - found
     if missing:
         print(f"netlist_copy: no port {' '.join(sorted(missing))} in {args.top}", file=sys.stderr)
         return 1
-    print(f"netlist_copy: {len(found)} ports made internal, {dropped} physical cells left out")
+    print(f"netlist_copy: {len(found)} ports made internal, {len(renamed)} instances renamed, "
+          f"{dropped} physical cells left out")
     return 0
 
 

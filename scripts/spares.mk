@@ -1,6 +1,8 @@
 # spare cells of a layout with spare_clusters set
 SPARE_TABLE ?= doc/spare_cells.rst
 SPARE_TRIAL_DIR ?= build/fast2_spare_trial
+# spare cells in use, filled on the picture
+SPARES_USED ?=
 
 .PHONY: spare-picture spare-table spare-trial fast2-spare-trial
 
@@ -8,7 +10,7 @@ SPARE_TRIAL_DIR ?= build/fast2_spare_trial
 spare-picture: $(FINAL_DIR)/spares.png
 
 $(FINAL_DIR)/spares.png: $(FINAL_DEF) scripts/unit_picture.py
-	klayout -zz -r scripts/unit_picture.py -rd def_file=$(FINAL_DEF) -rd lefs="$(KIT_LEFS)" -rd spares=1 -rd out=$@ \
+	klayout -zz -r scripts/unit_picture.py -rd def_file=$(FINAL_DEF) -rd lefs="$(KIT_LEFS)" -rd spares=1 -rd used="$(SPARES_USED)" -rd out=$@ \
 	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 	@grep '^unit_picture' $(basename $@).log
 

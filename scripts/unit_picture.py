@@ -6,9 +6,11 @@ import klayout.lay as lay
 
 # run as: klayout -zz -r scripts/unit_picture.py -rd def_file=DEF -rd lefs="..." -rd out=PNG
 # make unit-picture writes build/flow/final/units.png, and doc/images/classifier_units.png is a copy of it;
-# -rd spares=1 marks the spare cell clusters on top (make spare-picture)
+# -rd spares=1 marks the spare cell clusters on top (make spare-picture), and -rd used="NAME ..." fills the
+# spare cells in use
 def_path, lef_paths, png_path = def_file, lefs.split(), out  # noqa: F821
 show_spares = globals().get("spares", "") not in ("", "0")
+used_spares = set(globals().get("used", "").split())
 
 width_px = 800
 max_net_pins = 64
@@ -122,6 +124,9 @@ if show_spares:
         if match:
             spare_clusters.setdefault(match.group(1), []).append(box)
     print(f"unit_picture: {sum(map(len, spare_clusters.values()))} spare cells in {len(spare_clusters)} clusters")
+    missing = sorted(used_spares - cells.keys())
+    if missing:
+        raise SystemExit(f"unit_picture: spare cells in use not in the DEF: {' '.join(missing)}")
 
 # layout of plain boxes: one layer per group, the macros, their labels and the legend
 layout = db.Layout()
@@ -132,6 +137,7 @@ outline_layer = layout.layer(101, 0)
 label_layer = layout.layer(102, 0)
 legend_layer = layout.layer(103, 0)
 spare_layer = layout.layer(104, 0) if show_spares else None
+used_layer = layout.layer(105, 0) if used_spares else None
 
 for name, (box, group) in cells.items():
     if group is not None and name not in macros:
@@ -165,6 +171,8 @@ entries = [(label, group_layers[index]) for index, (label, _, _) in enumerate(gr
 entries.append(("SRAM macro (Ln trie level, Bn bucket column)", macro_layer))
 if show_spares:
     entries.append((f"spare cell cluster ({len(spare_clusters)})", spare_layer))
+if used_spares:
+    entries.append((f"spare cell in use ({len(used_spares)}), ringed", used_layer))
 rows = (len(entries) + 1) // 2
 for index, (label, layer) in enumerate(entries):
     corner = db.DPoint(die.left + (index // rows) * die.width() / 2,
@@ -197,6 +205,8 @@ styles += [(macro_layer, 0xE8E8E8, 0x000000), (outline_layer, 0x000000, 0x000000
            (label_layer, 0xE8E8E8, 0xE8E8E8), (legend_layer, 0xFFFFFF, 0xFFFFFF)]
 if show_spares:
     styles.append((spare_layer, 0x000000, 0x000000))
+if used_spares:
+    styles.append((used_layer, 0xFF0000, 0xFF0000))
 for layer, fill, frame in styles:
     properties = lay.LayerProperties()
     properties.source_cellview = 0
@@ -219,6 +229,15 @@ for boxes in spare_clusters.values():
     outline = db.DBox(centre - corner, centre + corner)
     top.shapes(spare_layer).insert(db.DPath([outline.p1, db.DPoint(outline.left, outline.top), outline.p2,
                                              db.DPoint(outline.right, outline.bottom), outline.p1], 2.5 / scale))
+
+# spare cells in use in red, each cluster that holds one with a wider ring
+for name in sorted(used_spares):
+    box = cells[name][0]
+    top.shapes(used_layer).insert(box)
+    corner = db.DVector(2 * ring, 2 * ring)
+    outline = db.DBox(box.center() - corner, box.center() + corner)
+    top.shapes(used_layer).insert(db.DPath([outline.p1, db.DPoint(outline.left, outline.top), outline.p2,
+                                            db.DPoint(outline.right, outline.bottom), outline.p1], 2.5 / scale))
 
 area = db.DBox(die.left - margin, die.bottom - 2 * margin - rows * row_height, die.right + margin, die.top + margin)
 height_px = round(area.height() * scale)

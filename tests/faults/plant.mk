@@ -3,7 +3,7 @@ include Makefile
 PLANT_DIR := $(CHECKS_DIR)/planted
 plant_name = $(basename $(notdir $(1)))
 
-.PHONY: plant-slvt plant-weak-leaf plant-route-marker plant-larger-hold-cells
+.PHONY: plant-slvt plant-weak-leaf plant-route-marker plant-larger-hold-cells plant-flipped-macro
 
 # these targets overwrite the flow's own databases, so they are run only in the copies of the project that
 # the sign-off run makes for its faults
@@ -27,3 +27,6 @@ plant-route-marker:
 
 plant-larger-hold-cells:
 	$(call plant_database,tests/cases/hold_cells/larger_hold_cells.tcl,$(FINAL_DIR)/$(DESIGN).odb)
+
+plant-flipped-macro:
+	$(call plant_database,tests/cases/floorplan/flip_macro.tcl,$(FINAL_DIR)/$(DESIGN).odb)
