@@ -57,30 +57,28 @@ signoff_partial() {
 }
 
 # CI has the cores for one full-size layout at the thread count of make signoff, which a release's routed
-# database depends on; it lays out and judges release 1.3, the grade's production layout, and keeps the lock,
-# design and bench of all four releases. The layouts of releases 1.0, 1.1 and 1.2 are left to make signoff,
-# which rebuilds them, holds them to the digests of their release run and judges the frozen pins of release
-# 1.3 against release 1.2's.
+# database depends on. It lays out release 1.3, the grade's production layout, makes release 1.4's metal-only
+# change on it and judges the changed database, and keeps the lock, design and bench of all five releases.
+# The layouts of releases 1.0, 1.1 and 1.2 are left to make signoff, which rebuilds them, holds them to the
+# digests of their release runs and judges the frozen pins of release 1.3 against release 1.2's.
 # At CI_THREADS=15 and FLOW_THREADS=8, the model tests (1 thread) and the function steps (4 and 3) run
-# beside place and flow (8), and floorplan (1) and early (2) on the placed design. After the flow, its 8
-# threads go to routing (4) and constrained (4), the function step's 4 to routed, the floorplan step's one
-# to rules, equivalence and own_checks in turn.
-# On a clean checkout of commit 6d3aca2 with an empty home folder, all 16 steps passed in 1215 s (20 min),
-# inside the 30-minute aim: model 4 s, function 523, sources 3, function_releases 96, function_fast 100,
-# function_fast2 111, place 66, flow 236, floorplan 99, early 281, routing 607, constrained 899,
-# routed 351, rules 126, equivalence 22, own_checks 321. The longest chain is place, flow and
-# constrained (1201 s).
+# beside place and flow (8), and floorplan (1) and early (2) on the placed design. The change takes the
+# flow's 8 threads, which then go to routing (4) and constrained (4); the function step's 4 go to routed,
+# the floorplan step's one to frozen, rules, equivalence and own_checks in turn.
 
 step model "" "" python3 -m pytest -q tests/model
 step function "" "" signoff_partial classifier "$function_threads" --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function
-step sources "" "" make fast-design fast2-design
+step sources "" "" make fast-design fast2-design eco2-design
 step function_releases sources function signoff_partial classifier_eco1 "$function_threads" --only lock,design,bench \
   --out build/signoff/ci_function_eco1
 step function_fast sources function_releases signoff_partial classifier_fast "$function_threads" --only lock,design,bench \
   --out build/signoff/ci_function_fast
 step function_fast2 sources function_fast signoff_partial classifier_fast2 "$function_threads" --only lock,design,bench \
   --out build/signoff/ci_function_fast2
+step function_eco2 sources function_fast2 signoff_partial classifier_eco2 "$function_threads" --only lock,design,bench \
+  --out build/signoff/ci_function_eco2
+step unit_eco2 sources function_eco2 make THREADS=2 eco2-unit eco2-model
 
 # release 1.3 at full size: placement, then detailed routing, the final database and views
 step place sources "" make THREADS="$flow_threads" fast2-run-place
@@ -91,19 +89,25 @@ step floorplan place "" make THREADS=1 fast2-run-check-floorplan fast2-run-check
 step early place model signoff_partial classifier_fast2 2 --early build/fast2/flow/place/classifier.def \
   --out build/signoff/ci_early
 
-# routed design: every net routed with no open or short, slack, structure, constraints that reach every
+# release 1.4: the change of release 1.3's routed database, its GDS and views, and the layers, cells and
+# pins that it must keep
+step change flow "" make THREADS="$flow_threads" eco2
+step frozen change floorplan signoff_partial classifier_eco2 1 --only frozen --out build/signoff/ci_frozen
+
+# changed design: every net routed with no open or short, slack, structure, constraints that reach every
 # endpoint and match real paths, legal macros and a connected grid
-step routing flow "" signoff_partial classifier_fast2 "$routing_threads" --only routing --out build/signoff/ci_routing
-step constrained flow "" signoff_partial classifier_fast2 "$constrained_threads" --only constrained,exceptions \
+step routing change "" signoff_partial classifier_eco2 "$routing_threads" --only routing --out build/signoff/ci_routing
+step constrained change "" signoff_partial classifier_eco2 "$constrained_threads" --only constrained,exceptions \
   --out build/signoff/ci_constrained
-step routed flow function_fast2 signoff_partial classifier_fast2 "$function_threads" --only slack,structure,macros,grid \
+step routed change unit_eco2 signoff_partial classifier_eco2 "$function_threads" --only slack,structure,macros,grid \
   --out build/signoff/ci_routed
 
-# routed design: manufacturability rules, equivalence to the RTL, own checks. own_checks comes after
-# equivalence, which writes the routed netlist that both read, and after floorplan, whose log it rewrites
-step rules flow floorplan make THREADS=1 fast2-run-check-rules fast2-run-check-rules-bad
-step equivalence flow rules make THREADS=1 fast2-run-equiv-place
-step own_checks flow equivalence make THREADS=1 fast2-ci-checks
+# changed design: manufacturability rules, equivalence to the patched RTL, own checks with the supply
+# comparison and the DRC of the changed area. own_checks comes after equivalence, which writes the routed
+# netlist that both read
+step rules change frozen make THREADS=1 eco2-run-check-rules eco2-run-check-rules-bad
+step equivalence change rules make THREADS=1 eco2-run-equiv-place
+step own_checks change equivalence make THREADS=1 eco2-ci-checks
 
 wait
 
