@@ -31,6 +31,22 @@ classifier-eco1,setup_slack_ns,0.03439
 classifier-eco1,synth_cells,56685
 classifier-eco1,timed_endpoints,62612
 classifier-eco1,wire_length_um,1.63873e+06
+classifier-eco2,bench_cycles,24133
+classifier-eco2,bench_latency_cycles,17
+classifier-eco2,bench_mkeys_per_s,386
+classifier-eco2,cell_area_um2,9959.38
+classifier-eco2,core_area_um2,161691
+classifier-eco2,die_area_um2,161691
+classifier-eco2,excepted_endpoints,1136
+classifier-eco2,exceptions,26
+classifier-eco2,hold_slack_ns,0.011886
+classifier-eco2,max_delays_ns,15.645
+classifier-eco2,period_ns,0.645
+classifier-eco2,power_mw,365.706
+classifier-eco2,setup_slack_ns,0.020805
+classifier-eco2,synth_cells,56641
+classifier-eco2,timed_endpoints,62614
+classifier-eco2,wire_length_um,1.62084e+06
 classifier_fast,bench_cycles,24133
 classifier_fast,bench_latency_cycles,17
 classifier_fast,bench_mkeys_per_s,386

@@ -64,7 +64,8 @@ signoff_partial() {
 # At CI_THREADS=15 and FLOW_THREADS=8, the model tests (1 thread) and the function steps (4 and 3) run
 # beside place and flow (8), and floorplan (1) and early (2) on the placed design. The change takes the
 # flow's 8 threads, which then go to routing (4) and constrained (4); the function step's 4 go to routed,
-# the floorplan step's one to frozen, rules, equivalence and own_checks in turn.
+# the floorplan step's one to frozen, rules, equivalence and own_checks in turn, and the early step's two to
+# the DRC of the changed area, whose two deck runs take one core each.
 
 step model "" "" python3 -m pytest -q tests/model
 step function "" "" signoff_partial classifier "$function_threads" --only lock,design,bench,coverage,mutants \
@@ -108,6 +109,7 @@ step routed change unit_eco2 signoff_partial classifier_eco2 "$function_threads"
 step rules change frozen make THREADS=1 eco2-run-check-rules eco2-run-check-rules-bad
 step equivalence change rules make THREADS=1 eco2-run-equiv-place
 step own_checks change equivalence make THREADS=1 eco2-ci-checks
+step drc_clip change early make THREADS=1 eco2-run-eco2-drc-clip
 
 wait
 

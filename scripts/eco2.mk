@@ -24,8 +24,9 @@ ECO2_OWN_CHECKS := check-rules eco2-check-floorplan eco2-check-route-report chec
 	eco1-check-four-state equiv-place check-abstract check-timing-model fast-bench-netlist hold-cells \
 	eco2-compare-supply eco2-drc-clip
 
-# in CI, every own check but the rules and the proof, which CI runs as steps of their own
-ECO2_CI_CHECKS := $(filter-out check-rules equiv-place,$(ECO2_OWN_CHECKS))
+# in CI, every own check but the rules, the proof and the DRC of the changed area, which CI runs as steps
+# of their own
+ECO2_CI_CHECKS := $(filter-out check-rules equiv-place eco2-drc-clip,$(ECO2_OWN_CHECKS))
 
 .PHONY: eco2-ci-checks eco2-spare-picture eco2-spare-table eco2 eco2-layout eco2-synth eco2-outputs eco2-equiv eco2-own-checks eco2-own-checks-run eco2-views-commit \
 	eco2-check-floorplan eco2-check-route-report eco2-check-route-report-bad eco2-netlist eco2-paths eco2-compare-supply eco2-drc-clip eco2-plant-spacing-break
