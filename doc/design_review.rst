@@ -274,3 +274,61 @@ Release 1.3, give the figures.
      - The hold cells have an area limit of 540 um2 of their own, the spares share one tie a cluster,
        and every layout run records its cell area
      - the table of layout runs and the hold-cell check on release 1.3 (335.0 um2, limit 540)
+
+Release 1.4, STATUS.ERROR in metal
+----------------------------------
+
+The plan for release 1.4 (a sticky error bit in ``STATUS``, made with release 1.3's spare cells, wiring
+changed on M1 to M5 and V1 to V4 alone) was examined once against the APB completer's RTL, the
+specification, the spare-cell scripts, the metal-only trial, CI and the sign-off command's notes. The
+function itself was found sound, because a transfer's last cycle never falls in the next transfer's
+access phase. Five findings were upheld and are part of the release's work. The run records, section
+Release 1.4, give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Run
+   * - E1
+     - Release 1.3 reads bit 2 as 0, so a test that the flag stays clear, or clears on an APB reset,
+       passes there too and proves nothing; the power-up clear had no fault at all
+     - Serious
+     - Such tests are judged by planted faults, among them a flag kept through the APB reset and one
+       cleared before the ``STATUS`` read samples it
+     - the faults of the sign-off run (seven faults of the flag, each caught by the bench)
+   * - E2
+     - Sign-off's deck checks a fifth of the 10 um windows and cannot be pointed at the change, so its
+       pass most likely covers none of the changed wiring
+     - Serious
+     - The router's report of the change must be empty, and the flow's KLayout deck runs on clips of
+       both releases' GDS around every changed net, failing on any marker release 1.3 lacks
+     - the clip check (own check) and its planted M2 spacing break (sign-off fault); it found two
+       short M4 runs in the first routing, which the routing rounds now keep out
+   * - E3
+     - A net that gains or loses a pin is routed again whole, so a touched net with V5, M6 or M7 wiring
+       would lose it, and a clock leaf routed again moves every sink's arrival
+     - Serious
+     - Each touched net's layers were read first. The one input with M6 wiring (``pslverr``'s true
+       value) is taken from the register's other output instead, every other net routes again on M2
+       to M5, and the clock leaf is one routed on M1 to M4
+     - the frozen layer check of the sign-off run (V5 and M6 to M9 unchanged), the layer table and the
+       arrival table of the run record (at most 0.9 ps at the leaf's old sinks)
+   * - E4
+     - CI that judges only the frozen check, equivalence, routing, rules and the bench drops the
+       constrained, routed, floorplan, early and own-check steps, so a hold miss or an open net passes
+     - Serious
+     - CI keeps every step of release 1.3, judges release 1.4's routed database, and adds the change,
+       the frozen check, the patched bench and unit tests; the supply comparison and the clip DRC are
+       among its own checks
+     - CI measured on a clean checkout
+   * - E5
+     - The strongest kit driver does not bound a model's input hold error, which is largest behind weak
+       inverters and buffers
+     - Serious
+     - views/1.4 is checked against every kit driver and the ideal edge, as releases 1.1 to 1.3 are
+     - the timing-model check of release 1.4 (own check)

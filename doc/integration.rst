@@ -189,6 +189,66 @@ runs/images/classifier_fast2_spares.png.
 
 .. include:: spare_cells.rst
 
+Release 1.4
+-----------
+
+Release 1.4 adds one function for software: ``STATUS`` bit 2 (``ERROR``) is set by every APB transfer
+that ends with ``apb_pslverr`` and cleared as a ``STATUS`` read ends, so software that polls ``STATUS``
+sees an error that a bus bridge dropped ("Chabahar-CLS interface specification", sections Registers and
+Error flag). The flag clears while the APB reset is held, at the ``apb_pclk`` edges of that reset, so
+``apb_pclk`` must run during an APB reset, and its value is unknown from power-up until then. Core reset
+leaves it.
+
+The change is made in metal alone on release 1.3's routed database, with seven of its spare cells
+(cluster ``apb_0``, table below). Release 1.4 takes release 1.3's place on the chip.
+
+What the chip sees unchanged:
+
+- The abstract ``views/1.4/classifier.lef`` is byte for byte ``views/1.3/classifier.lef``. Cells, fill,
+  supply grid (every shape, M1 and M2 rails and M5 straps included), V5 and M6 to M9 with their vias, the
+  reserved M6 and M7 tracks and the clock trunks are release 1.3's. Only wires and vias on M1 to M5 and V1
+  to V4 of 16 nets differ.
+- Ports, port budgets, command timing, latency, the other ``STATUS`` bits and the core side. Clock
+  insertion is release 1.3's to 0.1 ps: the APB leaf that clocks the new register was routed again, and
+  its 25 other sinks moved by at most 0.9 ps.
+- The scan chains: ports, order and lengths. The new register is a spare flop outside the chains, so its
+  state and the gates in front of it are not observed by scan patterns, and the ``STATUS`` read path
+  through it is tested only functionally. Test patterns generated from release 1.3's netlist apply
+  unchanged.
+
+What differs, from ``make eco2-paths`` on the build of commit 1a1596a (slow corner for setup, fast for
+hold, extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Change
+   * - ``apb_pready``
+     - Clock-to-output 67.7 ps later at SS and 23.9 ps later at FF, because the net in front of its output
+       buffer now also reaches the spare cluster, 18 um away
+   * - ``apb_pslverr``
+     - Clock-to-output 35.9 ps later at SS and 14.2 ps later at FF, for the load of one spare inverter on
+       the register's output
+   * - ``apb_prdata[2]``
+     - Unchanged. The register now takes the flag on a ``STATUS`` read
+   * - ``apb_pwrite``, ``apb_paddr[11:2]``
+     - New paths to the flag and to bit 2 of the read data register. Setup slack is 24 to 27 ps smaller
+       and still over 4.5 ns. Hold at ``apb_pwrite`` is +54.9 ps (+74.3 in release 1.3)
+
+The timing models ``views/1.4/classifier_<mode>_<corner>.lib`` are written from release 1.4's
+database as release 1.3's are, with the input hold arcs raised in the same way and checked against every
+kit driver and the ideal edge. The GDS, netlist, SPEF and resolved constraints are in
+``build/eco2/final/`` and ``build/eco2/views/`` (``make eco2``).
+
+Spare cells of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven cells of cluster ``apb_0`` are in use, and 709 spare cells (640 gates, 69 flops) remain free
+for later changes. The map runs/images/classifier_eco2_spares.png marks the used cells.
+
+.. include:: spare_cells_1.4.rst
+
 Views
 -----
 

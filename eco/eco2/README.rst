@@ -111,3 +111,169 @@ in its own copy of the project and build, and the bench must fail.
      - Core reset clears the flag
    * - ``error_kept_through_apb_reset``
      - APB reset leaves the flag as it was
+
+Metal-only change
+-----------------
+
+Release 1.4 is release 1.3's routed database with seven spare cells of cluster ``apb_0`` wired into the
+function above. The base layers are release 1.3's: no cell is added, removed, moved or resized, and wires
+and vias change only on M1 to M5 and V1 to V4. ``make eco2`` makes the change from release 1.3's routed
+database into ``build/eco2`` in three stages, each run again only when its inputs change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Stage
+     - Work
+   * - ``route/1_edit``
+     - ``flow/eco_status_error.tcl`` reads release 1.3's routed database, moves the spare pins from the
+       cluster's tie net to the nets below, moves bit 2 of the read data register to the new read value
+       and removes the wiring of every net that changed. It writes the list of those nets (16)
+   * - ``route/2_route``
+     - ``flow/eco_route_held.tcl`` reads the edited DEF and turns the wiring of every other net (80,915
+       nets, 2,016,432 shapes) into special wiring, which the global and detailed routers treat as fixed,
+       so that neither can move or rip up a neighbour. It then routes the 16 nets on M2 to M5 alone.
+       ``scripts/eco_parallel_run.py`` then looks for wires on adjacent M4 or M5 tracks that run side by
+       side for more than 0 and less than 44 nm, which the flow's KLayout deck refuses (M4.S.5, M5.S.5)
+       and the LEF does not tell the router. Each such run that release 1.3 lacks gets a thin keep-out on
+       the new wire's track, clear of the old wiring, and the nets are routed again, for up to four
+       rounds
+   * - ``final``
+     - ``scripts/splice_nets.py`` puts the wiring of the 16 nets from the routed DEF into the edited DEF,
+       whose other nets are written exactly as in release 1.3, and ``flow/eco_final_def.tcl`` reads the
+       result into the final database, DEF and netlist. Timing reports, GDS and views follow as for the
+       other releases
+
+Cone analysis
+-------------
+
+Release 1.3's netlist was traced from the completer's registers and ports (``make eco2-paths`` reports the
+timing of the same pins). The synthesis keeps each register's true value in the flop, whose only output is
+``QN``, so every register output below is inverted.
+
+.. list-table:: Signals of release 1.3 that the change reads
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Signal
+     - Net
+     - Source
+   * - ``apb_pwrite``
+     - ``net810``
+     - Second inverter after the ``apb_pwrite`` input (``rebuffer810``)
+   * - ``!word_status`` (not the STATUS address)
+     - ``_053338_``
+     - OR4 of the address decode, already read by the STATUS bits of the read mux (``_098914_``)
+   * - ``pready_reg && rst_n``
+     - ``port_net16298``
+     - NOR2 of the pready register's ``QN`` and the APB reset synchroniser's ``QN``, in front of the
+       ``apb_pready`` output buffer (``_079061_``)
+   * - ``!pslverr_reg``
+     - ``_010984_``
+     - ``QN`` of ``u_apb.pslverr_reg``. The true value (``net8145``) has M6 wiring, which the change
+       must keep, so it is not used
+   * - ``rst_n`` (synchronised APB reset)
+     - ``_033548_``
+     - Inverter on the reset synchroniser's ``QN`` (``_079006_``)
+   * - ``access_start``
+     - ``net9367``
+     - Enable of the read data register (``rebuffer9367``), 32 loads in the read mux
+   * - Read mux bit 2
+     - ``_061692_``
+     - AO332 in front of ``u_apb.prdata_reg[2]``: the register's next value
+   * - ``apb_pclk``
+     - ``clknet_leaf_6_apb_pclk``
+     - The leaf nearest the cluster (its buffer 3.9 um away), below the last tree buffer and routed on
+       M1 to M4
+
+The function maps onto the cluster's cells as follows (``ERROR`` is the new register's value).
+
+.. list-table:: Spare cells in use, cluster ``apb_0`` (centre 259.3, 108.4 um, in ``u_apb``)
+   :header-rows: 1
+   :widths: 20 14 38 28
+
+   * - Cell
+     - Kind
+     - Function
+     - Output net
+   * - ``spare_apb_0_nor_0``
+     - NOR2x1
+     - ``!apb_pwrite && word_status`` from ``net810`` and ``_053338_``
+     - ``eco2_status_read``
+   * - ``spare_apb_0_aoi_0``
+     - AOI21x1
+     - ``!((pready && status_read) || !ERROR)``, which is ``ERROR`` kept unless a STATUS read ends
+     - ``eco2_error_hold``
+   * - ``spare_apb_0_inv_0``
+     - INVx1
+     - ``pslverr_reg`` from its ``QN``
+     - ``eco2_pslverr``
+   * - ``spare_apb_0_ao_0``
+     - AO22x1
+     - ``(pready && rst_n && pslverr) || (rst_n && hold)``, the next value
+     - ``eco2_error_next``
+   * - ``spare_apb_0_flop_0``
+     - DFFHQNx1
+     - The ``ERROR`` register, clocked from ``clknet_leaf_6_apb_pclk``. Its ``QN`` gives ``!ERROR``, which
+       the AOI21 and the second NOR2 take as it is, so no inverter is needed behind it
+     - ``eco2_error_n``
+   * - ``spare_apb_0_nor_1``
+     - NOR2x1
+     - ``word_status && ERROR`` from ``_053338_`` and ``eco2_error_n``
+     - ``eco2_status_error``
+   * - ``spare_apb_0_ao_1``
+     - AO22x1
+     - ``old || (access_start && word_status && ERROR)``, both A inputs on ``_061692_``. When the access
+       starts on STATUS the old value of bit 2 is 0, and otherwise the register holds
+     - ``eco2_read_value_2``, into ``u_apb.prdata_reg[2]/D``
+
+The cluster's other ten cells (2 NAND2, an INV, the BUF, the XOR2, 2 AO22 and 3 flops) stay on its
+tie net, and ``ops_0`` was not needed. The synthesis of the patched RTL gives its own cells for the same logic; sign-off's
+equivalence check proves the changed netlist equal to it.
+
+Routing rounds
+--------------
+
+The first round left two short runs on M4 that release 1.3 lacks: ``net810`` ended 1 nm past the end
+of ``_053289_`` on the track above (259.156 um, 105.624 um), and the deck on the clips found them as
+M4.S.5. The second round, with a keep-out there, made one more at 259.297, 108.888 um. The third
+round, with both keep-outs, made none, and the router's own report was empty in every round. Release
+1.3 itself has 9,420 such runs on M4 and 3,186 on M5 over the die, which sign-off's deck accepts as a
+class of the stock flow's routing. A first try with keep-outs over both tracks made the router report
+them as shorts against the held wires beneath, so the keep-out was narrowed to a 2 nm strip on the new
+wire's centre line, 30 nm clear of any old wiring.
+
+Nets
+----
+
+The change cuts one connection (``u_apb.prdata_reg[2]/D`` leaves ``_061692_`` for ``eco2_read_value_2``),
+adds seven nets, gives seven existing nets new loads, gives the clock leaf one sink, and takes 18 pins off
+the cluster's tie net ``spare_apb_0_low``: 16 nets are routed again, and no other. Their layers, from
+``scripts/net_layers.py`` on both DEFs:
+
+::
+
+   net                              release 1.3                              release 1.4
+   net810                           M1 V1 M2 V2 M3 V3 M4 V4 M5               M1 V1 M2 V2 M3 V3 M4 V4 M5
+   _053338_                         M1 V1 M2 V2 M3 V3 M4                     M1 V1 M2 V2 M3 V3 M4
+   port_net16298                    M1 V1 M2 V2 M3                           M1 V1 M2 V2 M3 V3 M4 V4 M5
+   _010984_                         M1 V1 M2 V2 M3                           M1 V1 M2 V2 M3 V3 M4
+   _033548_                         M1 V1 M2 V2 M3 V3 M4                     M1 V1 M2 V2 M3 V3 M4
+   _061692_                         M1 V1 M2 V2 M3                           M1 V1 M2 V2 M3 V3 M4 V4 M5
+   net9367                          M1 V1 M2 V2 M3 V3 M4 V4 M5               M1 V1 M2 V2 M3 V3 M4
+   clknet_leaf_6_apb_pclk           M1 V1 M2 V2 M3 V3 M4                     M1 V1 M2 V2 M3 V3 M4
+   spare_apb_0_low                  M1 V1 M2 V2 M3                           M1 V1 M2 V2 M3
+   eco2_status_read                 new net                                  M1 V1 M2 V2 M3
+   eco2_error_hold                  new net                                  M1 V1 M2 V2 M3
+   eco2_pslverr                     new net                                  M1 V1 M2 V2 M3 V3 M4
+   eco2_error_next                  new net                                  M1 V1 M2 V2 M3
+   eco2_error_n                     new net                                  M1 V1 M2 V2 M3
+   eco2_status_error                new net                                  M1 V1 M2 V2 M3
+   eco2_read_value_2                new net                                  M1 V1 M2 V2 M3 V3 M4 V4 M5
+   net_layers: every net on M1 to M5 and V1 to V4 alone
+
+No touched net had wiring on V5 or above in release 1.3, so each was routed again whole on M2 to M5 (M1
+shapes are the router's pin access). The clock leaf gained the flop as its 26th sink. Routed again, it
+moved the rising-edge arrival at its 25 old sinks by at most 0.9 ps and their slew by at most 0.8 ps at
+either corner (``build/eco2/checks/paths_func.txt``; the table is in the run record).
