@@ -80,6 +80,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set spares [lsearch -all -inline -glob $outside spare_*]
 set others [lsearch -all -inline -not -glob $outside spare_*]
-puts "scan_chain_report: [llength $outside] flops off the chains: [llength $spares] spare flops, free for a\
-  metal-only change, and [llength $others] others ([join [lrange $others 0 3] {, }][expr {[llength $others] > 4 ? ", ..." : ""}])"
+
+# a spare flop whose clock pin has left its cluster's tie is a register of a metal-only change
+set used {}
+foreach name $spares {
+  set clock [[[ord::get_db_block] findInst $name] findITerm CLK]
+  if {[$clock getNet] ne "NULL" && ![string match spare_*_low [[$clock getNet] getName]]} { lappend used $name }
+}
+puts "scan_chain_report: [llength $outside] flops off the chains: [expr {[llength $spares] - [llength $used]}] spare\
+  flops, free for a metal-only change, [llength $used] spare flops in use as registers and not scanned\
+  ([join $used {, }]), and [llength $others] others ([join [lrange $others 0 3] {, }][expr {[llength $others] > 4 ? ", ..." : ""}])"
 exit [expr {$failures ? 1 : 0}]
