@@ -65,10 +65,10 @@ signoff_partial() {
 # beside place and flow (8), and floorplan (1) and early (2) on the placed design. The change takes the
 # flow's 8 threads, which then go to routing (4) and constrained (4); the function step's 4 go to routed,
 # the floorplan step's one to frozen, rules, equivalence and own_checks in turn, and the early step's two to
-# the DRC of the changed area, whose two deck runs take one core each.
+# the DRC of the changed area, whose deck runs on the tiles of the change take one core each, two at a time.
 # On a clean checkout of commit 59914ed with an empty home folder and nothing else running, all 21 steps
 # passed in 1528 s (25.5 min): the longest chain is place, flow, change and constrained (1528 s), and
-# drc_clip, beside it, took 805 s.
+# drc_clip, beside it, took 805 s with one clip a deck run (463 s alone on the working build in tiles).
 
 step model "" "" python3 -m pytest -q tests/model
 step function "" "" signoff_partial classifier "$function_threads" --only lock,design,bench,coverage,mutants \

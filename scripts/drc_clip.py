@@ -5,6 +5,7 @@ that the start layout's clip lacks fails the check. Runs under a Python with the
 import argparse
 import hashlib
 import io
+import math
 import os
 import queue
 import subprocess
@@ -28,6 +29,20 @@ CHANGE_LAYERS = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
 VIA_REACH = 0.030
 SHOWN = 20
 EMPTY_NET = (Counter(), {}, Counter())
+
+# The deck's time grows faster than a clip's area, and its threads do not share the work out: on release
+# 1.4's change one clip of 48.1 x 28.0 um took 750 s held to one CPU and as long with eight, while clips of
+# 10 x 10 um took 26 s, 14 x 16 um 67 s and 24 x 28 um 259 s. So each region is cut into tiles of at most
+# TILE_UM a side, the deck runs on each tile grown by TILE_BORDER_UM (clipped shapes near a clip's edge give
+# markers of their own), one run a CPU, and a marker counts in the tile whose own box holds its centre.
+# Tiles that no changed net's wire, via, cell or pin comes within the margin of are left out: their layout
+# is the same in both GDS files. The rules of the deck reach no more than 0.1 um, far below the border.
+TILE_UM = 10.0
+TILE_BORDER_UM = 1.0
+# A tile of release 1.4's change (11.6 x 11.3 um with its border) took 24 to 62 s with eight runs side by
+# side on a quiet machine of the project's kind; a run past DECK_TIMEOUT_S fails the check. The time-out is
+# ten times the longest, so that on a machine twice as slow a run still takes at most a fifth of it
+DECK_TIMEOUT_S = 600
 
 
 class CheckError(Exception):
@@ -266,6 +281,37 @@ def shape_points(shapes):
             yield int(fields[3]), int(fields[4])
 
 
+def shape_boxes(shapes):
+    """A box of each wire, via, rectangle and polygon of a net, in DEF units."""
+    for key in shapes:
+        fields = key.split()
+        kind = fields[0]
+        if kind == "W":
+            xs, ys = (int(fields[7]), int(fields[10])), (int(fields[8]), int(fields[11]))
+            yield min(xs), min(ys), max(xs), max(ys)
+        elif kind == "P":
+            values = [int(value) for value in fields[4:]]
+            yield min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])
+        else:
+            points = list(shape_points([key]))
+            yield (min(x for x, _ in points), min(y for _, y in points),
+                   max(x for x, _ in points), max(y for _, y in points))
+
+
+def site_boxes(statement, places):
+    """Where a net's layout can differ: a box of each of its shapes, and of each cell and pin that it
+    connects, in DEF units."""
+    connections, _, shapes = statement
+    boxes = list(shape_boxes(shapes))
+    for connection in connections:
+        parts = connection.split()
+        if parts[0] == "PIN":
+            boxes.append(places.pins[parts[1]])
+        elif parts[0] != "*":
+            boxes.append(places.cells[parts[0]])
+    return boxes
+
+
 def net_box(statement, places):
     """Box of a net's routing and of the cells and pins that it connects, or None when it has neither."""
     connections, _, shapes = statement
@@ -302,10 +348,18 @@ def merge_regions(regions):
     return sorted(regions)
 
 
-def clip_layout(gds, regions, folder, side, looked_for):
-    """Writes one GDS per region, clipped from the top cell, and reads it back. Returns for each the path,
-    the number of shapes, the merged geometry of the layers a metal-only change may touch, and the probes
-    of looked_for (one list a region) that find no shape."""
+def write_clip(layout, top, box, path):
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.select_cell(layout.clip(top.cell_index(), db.DBox(*box)))
+    layout.write(path, options)
+
+
+def clip_layout(gds, regions, tiles, folder, side, looked_for):
+    """Writes one GDS per region, clipped from the top cell, and reads it back, and one GDS per tile that
+    the deck reads. Returns for each region the path, the number of shapes, the merged geometry of the
+    layers a metal-only change may touch, the probes of looked_for (one list a region) that find no
+    shape, and the paths of its tiles' clips."""
     layout = db.Layout()
     layout.read(gds)
     tops = layout.top_cells()
@@ -314,10 +368,11 @@ def clip_layout(gds, regions, folder, side, looked_for):
     clips = []
     for number, (box, _) in enumerate(regions, 1):
         path = os.path.join(folder, f"region{number}_{side}.gds")
-        options = db.SaveLayoutOptions()
-        options.format = "GDS2"
-        options.select_cell(layout.clip(tops[0].cell_index(), db.DBox(*box)))
-        layout.write(path, options)
+        write_clip(layout, tops[0], box, path)
+        tile_paths = []
+        for index, (_, clip_box) in enumerate(tiles[number - 1], 1):
+            tile_paths.append(os.path.join(folder, f"region{number}_tile{index}_{side}.gds"))
+            write_clip(layout, tops[0], clip_box, tile_paths[-1])
 
         # counted from the file that the deck reads: the clip cell in memory iterates far more shapes
         clip = db.Layout()
@@ -333,7 +388,7 @@ def clip_layout(gds, regions, folder, side, looked_for):
             layer = clip.find_layer(*LAYERS[name])
             if layer is None or top.begin_shapes_rec_overlapping(layer, db.DBox(*probe)).at_end():
                 missing.append(key)
-        clips.append((path, count, metal, missing))
+        clips.append((path, count, metal, missing, tile_paths))
     return clips
 
 
@@ -342,8 +397,8 @@ def run_deck(deck, gds, report, cpu, timeout):
     if os.path.exists(report):
         os.remove(report)
     log = os.path.splitext(report)[0] + ".log"
-    # the deck asks for eight threads itself and is run unchanged from where it lies, so taskset holds each
-    # run to one CPU instead
+    # the deck asks for eight threads itself and is run unchanged from where it lies, but its work does not
+    # spread over them, so taskset holds each run to one CPU and the tiles run side by side
     command = ["taskset", "-c", str(cpu), "klayout", "-b", "-r", deck, "-rd", f"in_gds={os.path.abspath(gds)}",
                "-rd", f"report_file={os.path.abspath(report)}"]
     start = time.monotonic()
@@ -445,6 +500,7 @@ def find_regions(arguments, start, changed, names, report):
                 elif parts[0] != "*":
                     cells.add(parts[0])
         places.append(scan_def(path, wanted_cells=cells, wanted_pins=pins, macros=macros))
+    sites = []
     for name in names:
         boxes = [net_box(layout.nets[name], placed) for layout, placed in zip((start, changed), places)
                  if name in layout.nets]
@@ -454,16 +510,46 @@ def find_regions(arguments, start, changed, names, report):
             continue
         box = merge_boxes(boxes)
         regions.append(((box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin), [name]))
+        for layout, placed in zip((start, changed), places):
+            if name in layout.nets:
+                sites += [tuple((value + grow) / start.units for value, grow in zip(site, (-margin, -margin, margin, margin)))
+                          for site in site_boxes(layout.nets[name], placed)]
     die = start.die
-    return [((max(box[0], die[0]) / start.units, max(box[1], die[1]) / start.units,
-              min(box[2], die[2]) / start.units, min(box[3], die[3]) / start.units), members)
-            for box, members in merge_regions(regions)]
+    regions = [((max(box[0], die[0]) / start.units, max(box[1], die[1]) / start.units,
+                 min(box[2], die[2]) / start.units, min(box[3], die[3]) / start.units), members)
+               for box, members in merge_regions(regions)]
+    return regions, sites, tuple(value / start.units for value in die)
 
 
-def run_decks(arguments, start_clips, changed_clips, report):
-    """The deck on every clip, two runs at a time. Returns the markers of each region and side."""
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def find_tiles(box, sites, die):
+    """The tiles of a region: equal parts of at most TILE_UM a side, each with its own box and the box of
+    its clip (grown by TILE_BORDER_UM, inside the die). Returns the tiles that a site overlaps, and how
+    many tiles the region has."""
+    columns = max(1, math.ceil((box[2] - box[0]) / TILE_UM - 1e-9))
+    rows = max(1, math.ceil((box[3] - box[1]) / TILE_UM - 1e-9))
+    step_x, step_y = (box[2] - box[0]) / columns, (box[3] - box[1]) / rows
+    tiles = []
+    for row in range(rows):
+        for column in range(columns):
+            own = (box[0] + column * step_x, box[1] + row * step_y,
+                   box[0] + (column + 1) * step_x, box[1] + (row + 1) * step_y)
+            if not any(overlaps(own, site) for site in sites):
+                continue
+            clip = (max(own[0] - TILE_BORDER_UM, die[0]), max(own[1] - TILE_BORDER_UM, die[1]),
+                    min(own[2] + TILE_BORDER_UM, die[2]), min(own[3] + TILE_BORDER_UM, die[3]))
+            tiles.append((own, clip))
+    return tiles, columns * rows
+
+
+def run_decks(arguments, regions, tiles, start_clips, changed_clips, report):
+    """The deck on every tile's clip, --jobs runs at a time, one CPU each. Returns the markers of each region
+    and side, each counted in the tile whose own box holds its centre."""
     free = queue.Queue()
-    for cpu in sorted(os.sched_getaffinity(0))[-2:]:
+    for cpu in sorted(os.sched_getaffinity(0))[-arguments.jobs:]:
         free.put(cpu)
 
     def run(path):
@@ -475,18 +561,34 @@ def run_decks(arguments, start_clips, changed_clips, report):
 
     jobs = []
     for number, (before, after) in enumerate(zip(start_clips, changed_clips), 1):
-        jobs += [(number, "start", before[0]), (number, "changed", after[0])]
+        for index, own_clip in enumerate(tiles[number - 1]):
+            jobs += [(number, index, "start", before[4][index]), (number, index, "changed", after[4][index])]
+    started = time.monotonic()
     with ThreadPoolExecutor(max_workers=free.qsize()) as pool:
-        results = list(pool.map(run, [path for _, _, path in jobs]))
-    markers = {}
-    for (number, side, _), (error, found, seconds) in zip(jobs, results):
+        results = list(pool.map(run, [path for *_, path in jobs]))
+    wall = time.monotonic() - started
+    markers = {(number, side): Counter() for number in range(1, len(regions) + 1) for side in ("start", "changed")}
+    failed = 0
+    longest = 0.0
+    for (number, index, side, _), (error, found, seconds) in zip(jobs, results):
+        longest = max(longest, seconds)
         if error:
-            report(f"error: region {number} {side}: {error}")
+            report(f"error: region {number} tile {index + 1} {side}: {error}")
+            failed += 1
             continue
-        report(f"region {number} {side}: {sum(found.values())} markers, deck {seconds:.0f} s")
-        markers[(number, side)] = found
-    if len(markers) < len(jobs):
-        raise CheckError(f"the deck gave no markers for {len(jobs) - len(markers)} of {len(jobs)} clips")
+        own = tiles[number - 1][index][0]
+        kept = Counter({key: times for key, times in found.items()
+                        if own[0] <= (key[1] + key[3]) / 2 < own[2] and own[1] <= (key[2] + key[4]) / 2 < own[3]})
+        report(f"region {number} tile {index + 1} {side}: {sum(kept.values())} markers in the tile "
+               f"({sum(found.values())} in its clip), deck {seconds:.0f} s")
+        markers[(number, side)] += kept
+    report(f"deck: {len(jobs)} runs on {free.qsize()} CPUs in {wall:.0f} s, the longest {longest:.0f} s of its "
+           f"{arguments.timeout} s time-out")
+    if failed:
+        raise CheckError(f"the deck gave no markers for {failed} of {len(jobs)} clips")
+    for number in range(1, len(regions) + 1):
+        for side in ("start", "changed"):
+            report(f"region {number} {side}: {sum(markers[(number, side)].values())} markers")
     return markers
 
 
@@ -534,13 +636,21 @@ def check(arguments, report):
         return None
 
     # regions
-    regions = find_regions(arguments, start, changed, names, report)
+    regions, sites, die = find_regions(arguments, start, changed, names, report)
     if not regions:
         raise CheckError("the changed nets give no region")
     report(f"margin {arguments.margin:g} um, {len(regions)} regions")
+    tiles = []
     for number, (box, members) in enumerate(regions, 1):
         report(f"region {number}: ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um, "
                f"{box[2] - box[0]:.1f} x {box[3] - box[1]:.1f} um, nets {' '.join(members)}")
+        kept, count = find_tiles(box, sites, die)
+        if not kept:
+            raise CheckError(f"no tile of region {number} holds a changed net's wire, via, cell or pin")
+        tiles.append(kept)
+        own = kept[0][0]
+        report(f"region {number}: {len(kept)} of {count} tiles of {own[2] - own[0]:.1f} x {own[3] - own[1]:.1f} um "
+               f"hold changed nets' wires, vias, cells or pins within the margin; clips grown by {TILE_BORDER_UM:g} um")
 
     # clips, each held to its DEF: a GDS merged without the LEF's vias, or from another DEF, fails here
     clips = []
@@ -550,7 +660,7 @@ def check(arguments, report):
         for box, members in regions:
             looked_for.append([probe for name in members if name in layout.nets
                                for probe in probes(layout.nets[name][2], cuts, layout.units)])
-        clips.append(clip_layout(gds, regions, arguments.out, side, looked_for))
+        clips.append(clip_layout(gds, regions, tiles, arguments.out, side, looked_for))
         for number, clip in enumerate(clips[-1], 1):
             total = len(looked_for[number - 1])
             report(f"region {number} {side}: {clip[1]} shapes, {total - len(clip[3])} of {total} wires and vias "
@@ -572,7 +682,7 @@ def check(arguments, report):
                          "not show the change")
 
     # markers
-    markers = run_decks(arguments, start_clips, changed_clips, report)
+    markers = run_decks(arguments, regions, tiles, start_clips, changed_clips, report)
     return compare_markers(markers, len(regions), report) > 0
 
 
@@ -586,7 +696,8 @@ def main():
     parser.add_argument("--deck", required=True)
     parser.add_argument("--margin", type=float, default=2.0, help="um around each changed net")
     parser.add_argument("--out", required=True, help="folder for the clips, the deck's reports and report.txt")
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for one run of the deck")
+    parser.add_argument("--timeout", type=int, default=DECK_TIMEOUT_S, help="seconds for one run of the deck")
+    parser.add_argument("--jobs", type=int, default=2, help="runs of the deck side by side, one CPU each")
     parser.add_argument("--nets-only", action="store_true", help="stop after writing changed_nets.txt")
     arguments = parser.parse_args()
 

@@ -13,6 +13,8 @@ CLIP_MARGIN_UM ?= 2
 CLIP_DIR = $(CHECKS_DIR)/drc_clip
 CLIP_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CLIP_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+# runs of the deck side by side, one CPU each: the make's thread count, and two at least
+CLIP_JOBS ?= $(if $(filter 1,$(THREADS)),2,$(THREADS))
 BAD_CLIP := tests/cases/drc_clip
 
 .PHONY: compare-supply compare-supply-bad drc-clip drc-clip-nets drc-clip-bad
@@ -40,7 +42,7 @@ compare-supply-bad:
 # lacks fails. A GDS that lacks a changed net's wires and vias shows another layout, so it fails too
 # $(1) changed GDS, $(2) folder, $(3) further options
 drc_clip = $(CLIP_PYTHON) scripts/drc_clip.py --start-def $(CLIP_START_DEF) --start-gds $(CLIP_START_GDS) \
-	--def $(CLIP_DEF) --gds $(1) --lef $(KIT_LEFS) --deck $(CLIP_DECK) --margin $(CLIP_MARGIN_UM) --out $(2) $(3)
+	--def $(CLIP_DEF) --gds $(1) --lef $(KIT_LEFS) --deck $(CLIP_DECK) --margin $(CLIP_MARGIN_UM) --jobs $(CLIP_JOBS) --out $(2) $(3)
 
 define clip_inputs
 	@for file in $(CLIP_START_DEF) $(CLIP_START_GDS) $(CLIP_DEF) $(CLIP_GDS) $(CLIP_DECK); do \
