@@ -14,6 +14,7 @@ RELEASES = [
     ("1.1", "eco1/final", "eco1/views"),
     ("1.2", "fast/flow/final", "fast/views"),
     ("1.3", "fast2/flow/final", "fast2/views"),
+    ("1.4", "eco2/final", "eco2/views"),
 ]
 # releases that the first list holds, written from one release run
 FIRST_RELEASES = ["1.0", "1.1", "1.2"]
