@@ -24,7 +24,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {![regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
   }
   if {$bare} {
-    insert_buffer -net $name -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
   }
 }
 set_dont_touch [get_cells port_buffer*]

@@ -16,9 +16,11 @@ proc snap {value} {
   expr {round($value / $site_width) * $site_width}
 }
 
-# rows: south and north flush with the core edge, middle centred between two equal channels
+# rows: south and north flush with the core edge, middle between the channels, moved north by
+# south_channel_extra
 set channel_height [expr {($height - 3 * $macro_height) / 2}]
-set row_y [list 0.0 [expr {$macro_height + $channel_height}] [expr {$height - $macro_height}]]
+set row_y [list 0.0 [expr {$macro_height + $channel_height + $south_channel_extra}] [expr {$height - $macro_height}]]
+set channel_heights [list [expr {$channel_height + $south_channel_extra}] [expr {$channel_height - $south_channel_extra}]]
 
 # pair columns, west to east: trie 1-3, bucket 1-2, spine, bucket 3-4; the width left over goes to the
 # vertical channels, the trie ones narrower
@@ -111,17 +113,17 @@ foreach key [lsort [array names channel_x]] {
   }
 }
 
-# packet bus stages: fences in both horizontal channels, stage 1 a third of the way east (moved west of a
-# channel mouth it would cover) and stage 2 across the spine, so the three hops are about equal; bits
-# below the half run in the south channel
+# packet bus stages: fences in both horizontal channels, stage 1 a third of the way east unless a grade
+# places it (moved west of a channel mouth it would cover) and stage 2 across the spine, so the three hops
+# are about equal; bits below the half run in the south channel
 proc fence_stage {name x0 x1 stage} {
-  global block dbu row_y macro_height channel_height macro_halo
+  global block dbu row_y macro_height channel_heights macro_halo
   set regions {}
   foreach row {0 1} {
     set region [odb::dbRegion_create $block ${name}_$row]
     $region setRegionType INCLUSIVE
     set y0 [expr {[lindex $row_y $row] + $macro_height + $macro_halo}]
-    set y1 [expr {$y0 + $channel_height - 2 * $macro_halo}]
+    set y1 [expr {$y0 + [lindex $channel_heights $row] - 2 * $macro_halo}]
     odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
       [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
     lappend regions [odb::dbGroup_create $region ${name}_$row]
@@ -141,7 +143,8 @@ proc fence_stage {name x0 x1 stage} {
   puts "macros: [llength $members] flops of $stage fenced"
 }
 
-set stage1_x1 [expr {$width / 3 + $pbus_fence_width / 2}]
+set stage1_centre [expr {[info exists pbus_stage1_centre] ? $pbus_stage1_centre : $width / 3}]
+set stage1_x1 [expr {$stage1_centre + $pbus_fence_width / 2}]
 foreach span $mouth_spans {
   lassign $span x0 x1
   if {$stage1_x1 > $x0 && $stage1_x1 - $pbus_fence_width < $x1} { set stage1_x1 $x0 }

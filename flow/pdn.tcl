@@ -31,6 +31,9 @@ proc strap_spacing {layer_name width period} {
 
 lassign [strap_centre M7] m5_offset reserved_period
 lassign [strap_centre M6] m8_offset reserved_period
+# a grade may move the M8 straps by whole reserved periods, to keep a pair off an edge where the pins cut the
+# M5 straps short and pdngen would move the stacks' vias off the free track
+if {[info exists m8_strap_shift]} { set m8_offset [expr {$m8_offset + $m8_strap_shift}] }
 set m5_spacing [strap_spacing M5 $m5_strap_width $reserved_period]
 set m8_spacing [strap_spacing M8 $m8_strap_width $reserved_period]
 set m9_spacing [strap_spacing M9 $m9_strap_width $reserved_period]

@@ -16,6 +16,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFLQx4_* DHLx* DLLx*}
 set utilization 0.60
 set aspect 1.5
 set min_channel_height 30.0
+set south_channel_extra 0.0
 set spine_width 45.0
 set back_gap 0.432
 set trie_channel_weight 0.71

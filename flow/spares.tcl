@@ -92,9 +92,9 @@ proc spread_centres {points count} {
   return $centres
 }
 
-# the fewest clusters that bring the planned share of a unit's cells within reach of one; each centre then
+# the fewest clusters that bring the planned share of a unit's cells within reach of one. Each centre then
 # moves onto the nearest of those cells, since the mean of a unit that straddles a macro lies on the macro
-proc cluster_centres {points} {
+proc cluster_count {points} {
   global spare_reach spare_share
   set reach [expr {$spare_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set cut [expr {int($spare_share * ([llength $points] - 1))}]
@@ -103,6 +103,25 @@ proc cluster_centres {points} {
     set distances [lsort -real [lmap point $points { lindex [nearest_centre $point $centres] 1 }]]
     if {[lindex $distances $cut] <= $reach} break
   }
+  return [expr {min($count, [llength $points])}]
+}
+
+# whether the moved centres of so many clusters still bring the planned share within reach, less a margin
+# for the spread of a cluster's cells and their legalisation
+proc reach_kept {points count margin} {
+  global spare_reach spare_share
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cut [expr {int($spare_share * ([llength $points] - 1))}]
+  set centres [cluster_centres $points $count]
+  set distances [lsort -real [lmap point $points { lindex [nearest_centre $point $centres] 1 }]]
+  expr {[lindex $distances $cut] <= ($spare_reach - $margin) * $dbu}
+}
+
+proc cluster_centres {points count} {
+  snap_centres $points [spread_centres $points $count]
+}
+
+proc snap_centres {points centres} {
   set snapped {}
   foreach centre $centres {
     set best [lindex $points 0]
@@ -165,13 +184,59 @@ proc insert_spare_gates {} {
   set counts {}
   set clusters 0
 
+  # each unit's cells and its fewest clusters
+  set unit_points {}
+  set unit_counts {}
   dict for {unit plan} $spare_clusters {
     lassign $plan prefix
     set points [unit_points $prefix]
     if {![llength $points]} { error "spares: no cells under $prefix" }
+    dict set unit_points $unit $points
+    dict set unit_counts $unit [cluster_count $points]
+  }
+
+  # a grade that fixes the number of clusters gives those left first to units whose moved centres miss the
+  # reach with spare_reach_margin kept back, then one at a time to the unit with the most cells a cluster
+  if {[info exists ::spare_cluster_total]} {
+    set least [tcl::mathop::+ {*}[dict values $unit_counts]]
+    if {$least > $::spare_cluster_total} {
+      error "spares: the reach takes $least clusters, more than the $::spare_cluster_total planned"
+    }
+    set left [expr {$::spare_cluster_total - $least}]
+    dict for {unit count} $unit_counts {
+      set points [dict get $unit_points $unit]
+      while {$left > 0 && ![reach_kept $points $count $::spare_reach_margin]} {
+        incr count
+        incr left -1
+      }
+      dict set unit_counts $unit $count
+    }
+    set short {}
+    dict for {unit count} $unit_counts {
+      if {![reach_kept [dict get $unit_points $unit] $count $::spare_reach_margin]} { lappend short $unit }
+    }
+    puts "spares: $least clusters for the reach, [expr {$::spare_cluster_total - $least - $left}] more for\
+      the margin, $left to the fullest units; short of the margin: [expr {[llength $short] ? $short : "none"}]"
+    for {} {$left > 0} {incr left -1} {
+      set best ""
+      set best_load 0.0
+      dict for {unit count} $unit_counts {
+        set load [expr {double([llength [dict get $unit_points $unit]]) / $count}]
+        if {$load > $best_load} {
+          set best $unit
+          set best_load $load
+        }
+      }
+      dict incr unit_counts $best
+    }
+  }
+
+  dict for {unit plan} $spare_clusters {
+    lassign $plan prefix
+    set points [dict get $unit_points $unit]
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
-    set centres [cluster_centres $points]
+    set centres [cluster_centres $points [dict get $unit_counts $unit]]
     puts [format "spares: %-9s %5d cells in (%.1f, %.1f) to (%.1f, %.1f) um, %d clusters" $unit [llength $points] \
       [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] \
       [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}] \

@@ -1,4 +1,7 @@
 source flow/settings.tcl
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -102,8 +105,9 @@ foreach inst $macros {
     violation macro_facing "$name ($orient) faces no partner across a channel"
   }
   if {!$row_ok} {
-    set below [expr {[$box yMin] - [$core yMin]}]
-    set above [expr {[$core yMax] - [$box yMax]}]
+    set macro_height [$box getDY]
+    set below [expr {[$box yMin] - [$core yMin] - $macro_height}]
+    set above [expr {[$core yMax] - [$box yMax] - $macro_height}]
     if {$below < $min_channel_height * $dbu || $above < $min_channel_height * $dbu} {
       violation macro_row "$name leaves channels of [um $below] and [um $above] um"
     }

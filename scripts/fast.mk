@@ -12,13 +12,17 @@ FAST_PERIOD_NS := 0.645
 FAST_DESIGN := $(FAST_DIR)/design.json
 FAST_VIEWS := views/1.2
 FAST_SIGNOFF_DIR ?= build/signoff/classifier_fast
+# the patched copy whose RTL and bench a layout of the grade takes, and the target that stages it
+FAST_SOURCE_DIR ?= $(ECO_DIR)
+FAST_SOURCES ?= eco1-sources
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_FLOW_DIR) THREADS=$(THREADS) \
-	RTL_FILES="$(ECO_RTL_FILES)" FUNC_SDC=$(FAST_FUNC_SDC) GRADE_SETTINGS=$(FAST_SETTINGS) GRADE_INCLUDES="$(FAST_INCLUDES)" \
+	RTL_FILES="$(addprefix $(FAST_SOURCE_DIR)/,$(ECO_DESIGN_RTL))" FUNC_SDC=$(FAST_FUNC_SDC) GRADE_SETTINGS=$(FAST_SETTINGS) GRADE_INCLUDES="$(FAST_INCLUDES)" \
 	CHECKS_DIR=$(FAST_DIR)/checks VIEWS_DIR=$(FAST_DIR)/views MODEL_HOLD_DRIVERS=kit \
 	CHECK_DATABASE=$(FAST_DATABASE) ROUTE_DATABASE=$(FAST_FLOW_DIR)/route/$(DESIGN).odb
 
 # release 1.1's pins, which the grade keeps shape for shape, and the grade's pins right after its pin stage
 FAST_PINS_REFERENCE ?= $(ECO_FINAL_DIR)/$(DESIGN).def
+FAST_PINS_COMPARE ?= scripts/compare_pins.py
 FAST_PINS_DEF := $(FAST_FLOW_DIR)/floorplan/3_pins.def
 
 # own checks of the grade's routed database
@@ -38,11 +42,11 @@ fast: fast-design fast-layout
 	$(FAST_MAKE) fast-outputs
 
 # the RTL of release 1.1, and the grade's design description for its sign-off run
-fast-sources: eco1-sources
+fast-sources: $(FAST_SOURCES)
 
 fast-design: fast-sources
 	@mkdir -p $(FAST_DIR)
-	@python3 scripts/grade_design.py $(ECO_DESIGN) --clock core_clk --period-ns $(FAST_PERIOD_NS) \
+	@python3 scripts/grade_design.py $(FAST_SOURCE_DIR)/design.json --clock core_clk --period-ns $(FAST_PERIOD_NS) \
 	  --sdc $(FAST_FUNC_SDC) constraints/classifier_shift.sdc > $(FAST_DESIGN).new
 	@if cmp -s $(FAST_DESIGN).new $(FAST_DESIGN); then rm $(FAST_DESIGN).new; \
 	  else mv $(FAST_DESIGN).new $(FAST_DESIGN); echo "fast-design: wrote $(FAST_DESIGN)"; fi
@@ -92,7 +96,7 @@ fast-own-checks-run:
 fast-check-pins: $(FLOW_DIR)/floorplan/3_pins.odb
 	@[ -f $(FAST_PINS_REFERENCE) ] || { echo "fast-check-pins: no $(FAST_PINS_REFERENCE), build release 1.1 first (make eco1)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/compare_pins.py $(FAST_PINS_REFERENCE) $(FAST_PINS_DEF) > $(CHECKS_DIR)/pins.log; status=$$?; \
+	@python3 $(FAST_PINS_COMPARE) $(FAST_PINS_REFERENCE) $(FAST_PINS_DEF) > $(CHECKS_DIR)/pins.log; status=$$?; \
 	  cat $(CHECKS_DIR)/pins.log; exit $$status
 
 # the routed netlist that the scan, equivalence and bench checks read, by name for the sign-off run's faults
@@ -130,9 +134,9 @@ endef
 FAST_BENCH_DIR ?= $(CHECKS_DIR)/bench_netlist
 FAST_BENCH_NETLIST ?= $(CHECK_NETLIST)
 FAST_BENCH_RUNS ?= 1000
-FAST_BENCH_MODELS := $(ECO_DIR)/tb/models/fakeram_256x128.sv $(ECO_DIR)/tb/models/fakeram7_256x256.sv
-FAST_BENCH_FILES := $(ECO_DIR)/tb/classifier_tb_pkg.sv $(ECO_DIR)/tb/classifier_tb.sv
-FAST_BENCH_INC := $(ECO_DIR)/tb
+FAST_BENCH_MODELS ?= $(FAST_SOURCE_DIR)/tb/models/fakeram_256x128.sv $(FAST_SOURCE_DIR)/tb/models/fakeram7_256x256.sv
+FAST_BENCH_FILES ?= $(FAST_SOURCE_DIR)/tb/classifier_tb_pkg.sv $(FAST_SOURCE_DIR)/tb/classifier_tb.sv
+FAST_BENCH_INC ?= $(FAST_SOURCE_DIR)/tb
 BAD_BENCH_NETLIST := tests/cases/bench_netlist
 
 fast-bench-netlist: $(FAST_BENCH_NETLIST)
