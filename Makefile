@@ -219,11 +219,14 @@ include scripts/eco2_sources.mk
 include scripts/eco_layout.mk
 include scripts/fast.mk
 include scripts/fast2.mk
+include scripts/compact.mk
 include scripts/eco2.mk
 include scripts/eco_checks.mk
 include scripts/spares.mk
 include scripts/release.mk
 include scripts/hold_cells.mk
+include scripts/hold_margin.mk
+include scripts/spare_checks.mk
 
 # continuous integration: every step of scripts/ci.sh, with a closing count
 .PHONY: ci
@@ -234,12 +237,14 @@ ci:
 .PHONY: views
 views: views-lef views-timing clock-insertion
 
-# the five releases from their sources to GDS and views: release 1.0, the change of release 1.1 on its routed
-# database, the 1.55 GHz grade laid out afresh as release 1.2 and as release 1.3, and the metal-only change of
-# release 1.4 on release 1.3's routed database. make signoff then signs off release 1.4 (the whole sign-off run
-# of its configuration and its own checks) and holds the routed DEF and views of the earlier releases to the
-# digests of their release runs; make signoff-all signs off all five releases. Every part runs, and any failure
-# fails the target. The peak disk use of the run is written to build/signoff/disk_peak.txt
+# the six releases from their sources to GDS and views: release 1.0, the change of release 1.1 on its routed
+# database, the 1.55 GHz grade laid out afresh as release 1.2 and as release 1.3, the metal-only change of
+# release 1.4 on release 1.3's routed database, and the compact derivative, release 2.0. make signoff then
+# signs off release 2.0 (the whole sign-off run of its configuration and its own checks) and holds the
+# routed DEF and views of releases 1.0 to 1.4 to the digests of their release runs; make signoff-all signs
+# off all six releases, and make signoff-1.4 release 1.4 alone on the five layouts it needs. Every part
+# runs, and any failure fails the target. The peak disk use of the run is written to
+# build/signoff/disk_peak.txt
 SIGNOFF_DIR ?= build/signoff/classifier
 SIGNOFF_FLAGS ?=
 SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR)
@@ -256,7 +261,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory THREADS=$(THREADS) FLOW_DIR=$(FLOW_D
 trim_signoff = find $(1) \( -name obj -o -path '$(1)/faults/*/run' \) -prune -exec rm -rf {} +; \
 	find $(1) -type f -size +1024k ! -name report.json -delete
 
-signoff_layouts = $(MAKE) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) final gds views eco1 fast fast2 eco2
+signoff_layouts = $(MAKE) THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) final gds views eco1 fast fast2 eco2 $(1)
 
 signoff_earlier_releases = \
 	signoff run signoff/classifier.toml -j $(THREADS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
@@ -276,23 +281,36 @@ signoff_earlier_releases = \
 	$(call trim_signoff,$(FAST2_SIGNOFF_DIR)); \
 	$(SIGNOFF_MAKE) fast2-own-checks || status=1;
 
-signoff_release = \
+signoff_release_1_4 = \
 	signoff run signoff/classifier_eco2.toml -j $(THREADS) -D fast2=$(FAST2_DIR) -D eco2=$(ECO2_DIR) \
 	  --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(call trim_signoff,$(ECO2_SIGNOFF_DIR)); \
-	$(SIGNOFF_MAKE) eco2-own-checks || status=1; \
-	$(SIGNOFF_MAKE) check-release-digests || status=1;
+	$(SIGNOFF_MAKE) eco2-own-checks || status=1;
 
-.PHONY: signoff signoff-all
+signoff_release = \
+	signoff run signoff/classifier_compact.toml -j $(THREADS) -D eco2=$(ECO2_DIR) -D fast2=$(FAST2_DIR) \
+	  -D compact=$(COMPACT_DIR) --out $(COMPACT_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	$(call trim_signoff,$(COMPACT_SIGNOFF_DIR)); \
+	$(SIGNOFF_MAKE) compact-own-checks || status=1;
+
+signoff_digests = $(SIGNOFF_MAKE) check-release-digests || status=1;
+
+.PHONY: signoff signoff-all signoff-1.4
 
 signoff:
 	@$(start_disk_sampler); \
-	$(signoff_layouts) || exit 1; \
-	status=0; $(signoff_release) \
+	$(call signoff_layouts,compact) || exit 1; \
+	status=0; $(signoff_release) $(signoff_digests) \
 	exit $$status
 
 signoff-all:
 	@$(start_disk_sampler); \
+	$(call signoff_layouts,compact) || exit 1; \
+	status=0; $(signoff_earlier_releases) $(signoff_release_1_4) $(signoff_release) $(signoff_digests) \
+	exit $$status
+
+signoff-1.4:
+	@$(start_disk_sampler); \
 	$(signoff_layouts) || exit 1; \
-	status=0; $(signoff_earlier_releases) $(signoff_release) \
+	status=0; $(signoff_release_1_4) $(signoff_digests) \
 	exit $$status

@@ -1,0 +1,44 @@
+# release 2.0, the compact derivative: release 1.3's settings in an outline of 90% of its area
+source flow/fast2.tcl
+
+# outline: 3:2 within 145,500 to 145,520 um2, the height a multiple of 4.32 um (rows and the macros' M4 pin
+# tracks), the width a multiple of the site
+set die_size {467.802 311.04}
+
+# the width lost against release 1.3 (24.678 um) comes out of the spine, whose rows release 1.3 left mostly
+# empty, so the pair gaps of the lanes and trie entries keep release 1.3's widths
+set spine_width 20.322
+
+# the south channel's east end holds the result pins with their reserve and half the packet bus, 29.95 um
+# at two M4 tracks a pin, against 29.52 um for equal channels. The middle macro row moves 0.48 um north
+# (10 M4 tracks, so the macros' pins stay on track), which leaves 30.00 um south and 29.04 um north, the
+# north channel carrying the heavier traffic
+set south_channel_extra 0.48
+
+# channel minimum from the horizontal tracks: up to 731 nets cross a channel in release 1.3; M4 gives
+# 20.8 tracks an um, M6 15.6 less every fourth, and M2 25.9 of which half is taken to go to the cells in the
+# channel rows, each at the 75% that global routing leaves, so 34.1 nets an um
+set min_channel_height 22.0
+
+# target utilization from the outline: macros and release 1.3's routed cells with the spare cells
+set macro_area_um2 [expr {24 * 33.25 * 84.0 + 16 * 16.72 * 84.0}]
+set cell_area_um2 9959.4
+set utilization [expr {($macro_area_um2 + $cell_area_um2) / ([lindex $die_size 0] * [lindex $die_size 1])}]
+
+# packet bus stage 1 over trie level 3's west macro, where release 1.3's channels carry the fewest nets
+# (about 430 against up to 730), since in 29 um channels its fence beside the issue FIFO left the north
+# channel short of tracks; the middle hop, 204 um to the spine, has a whole bus_clk period. The fence is as
+# wide as release 1.3's fence of 12 um in 38 um channels was dense
+set pbus_stage1_centre 94.38
+set pbus_fence_width 16.0
+
+# spare cells: release 1.3's 64 clusters (780 cells), each unit at least the clusters that its reach takes
+# with 5 um kept back for a cluster's spread and legalisation, the rest to the units with the most cells a
+# cluster; left to the reach alone, the smaller outline took 55 clusters, and four units fell under 90%
+set spare_reach_margin 5.0
+set spare_cluster_total 64
+
+# power grid: the M8 straps half a pitch (20 reserved periods) north, since at the height of 311.04 um the
+# top pair ended at the north edge, where the pins cut the spine's M5 straps short, and the via stacks
+# there moved 38 nm off the free M6 track, within the reserved track's keep-out
+set m8_strap_shift 5.12
