@@ -11,6 +11,8 @@ import klayout.lay as lay
 def_path, lef_paths, png_path = def_file, lefs.split(), out  # noqa: F821
 show_spares = globals().get("spares", "") not in ("", "0")
 used_spares = set(globals().get("used", "").split())
+# -rd congestion=RPT draws the global router's congestion report (gcell edges short of tracks) on top
+congestion_path = globals().get("congestion", "")
 
 width_px = 800
 max_net_pins = 64
@@ -138,6 +140,7 @@ label_layer = layout.layer(102, 0)
 legend_layer = layout.layer(103, 0)
 spare_layer = layout.layer(104, 0) if show_spares else None
 used_layer = layout.layer(105, 0) if used_spares else None
+congestion_layer = layout.layer(106, 0) if congestion_path else None
 
 for name, (box, group) in cells.items():
     if group is not None and name not in macros:
@@ -173,6 +176,13 @@ if show_spares:
     entries.append((f"spare cell cluster ({len(spare_clusters)})", spare_layer))
 if used_spares:
     entries.append((f"spare cell in use ({len(used_spares)}), ringed", used_layer))
+congestion_boxes = []
+if congestion_path:
+    with open(congestion_path) as report:
+        for match in re.finditer(r"bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)", report.read()):
+            congestion_boxes.append(db.DBox(*(float(value) for value in match.groups())))
+    print(f"unit_picture: {len(congestion_boxes)} congested gcells from {congestion_path}")
+    entries.append((f"gcell short of tracks after global routing ({len(congestion_boxes)}), ringed", congestion_layer))
 rows = (len(entries) + 1) // 2
 for index, (label, layer) in enumerate(entries):
     corner = db.DPoint(die.left + (index // rows) * die.width() / 2,
@@ -207,6 +217,8 @@ if show_spares:
     styles.append((spare_layer, 0x000000, 0x000000))
 if used_spares:
     styles.append((used_layer, 0xFF0000, 0xFF0000))
+if congestion_path:
+    styles.append((congestion_layer, 0x000000, 0x000000))
 for layer, fill, frame in styles:
     properties = lay.LayerProperties()
     properties.source_cellview = 0
@@ -238,6 +250,14 @@ for name in sorted(used_spares):
     outline = db.DBox(box.center() - corner, box.center() + corner)
     top.shapes(used_layer).insert(db.DPath([outline.p1, db.DPoint(outline.left, outline.top), outline.p2,
                                             db.DPoint(outline.right, outline.bottom), outline.p1], 2.5 / scale))
+
+# congested gcells in black, each with a ring, since a gcell is about a pixel at this scale
+for box in congestion_boxes:
+    top.shapes(congestion_layer).insert(box)
+    corner = db.DVector(ring / 2, ring / 2)
+    outline = db.DBox(box.center() - corner, box.center() + corner)
+    top.shapes(congestion_layer).insert(db.DPath([outline.p1, db.DPoint(outline.left, outline.top), outline.p2,
+                                                  db.DPoint(outline.right, outline.bottom), outline.p1], 1.5 / scale))
 
 area = db.DBox(die.left - margin, die.bottom - 2 * margin - rows * row_height, die.right + margin, die.top + margin)
 height_px = round(area.height() * scale)
