@@ -249,6 +249,88 @@ for later changes. The map runs/images/classifier_eco2_spares.png marks the used
 
 .. include:: spare_cells_1.4.rst
 
+Compact derivative
+------------------
+
+Release 2.0 is laid out for a chip that places four classifiers, each in at most 90% of release 1.3's
+area. It carries release 1.4's function (the counters cleared on read and ``STATUS.ERROR``), ports, port
+budgets, clocks, layers, reserved M6 and M7 tracks, supply pins on M9, pin sides and the order of the
+pins along each edge. It is synthesized and laid out afresh, so its abstract, pin positions, timing
+models and netlist are its own, and release 1.4 stays the part for the present chip.
+
+The outline is 467.802 x 311.040 um (145,505 um2), against release 1.4's 492.480 x 328.320 um. The
+macro rows keep their height. The middle row stands 0.48 um north of the centre, so the south channel
+is 30.00 um high and the north one 29.04 um, and the spine is 20.37 um wide. The figures below are from
+the working build of commit 0609d96 at 8 threads (``make compact``), whose routed DEF equals a build at
+6 threads.
+
+.. include:: pins_2.0.rst
+
+Each bus keeps two M4 or M5 tracks between neighbours except at three places, where the pin placer
+keeps pins off the macro edges and sets two neighbours one M4 track apart: ``pbus_in[0]`` and
+``pbus_in[1]`` (y = 84.108 and 84.156 um), ``pbus_in[272]`` and ``pbus_in[273]`` (198.108 and 198.156
+um), and on the east edge ``pbus_out[270]`` and ``pbus_out[271]`` (113.868 and 113.916 um) besides
+``result_valid`` and ``result_ready``, which release 1.3 also has one track apart. All of them routed
+without a router marker.
+
+Clock insertion from the clock port to the registers, nominal delays on extracted wires
+(``make compact-run-clock-insertion``; release 1.4 from its release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner, sinks
+     - Release 2.0, mean (min to max) ps
+     - Release 1.4, mean (min to max) ps
+   * - ``core_clk`` SS, port registers
+     - 274.1 (270.5 to 283.7)
+     - 289.2 (281.6 to 306.8)
+   * - ``core_clk`` SS, all registers
+     - 279.9 (264.7 to 313.5)
+     - 296.0 (278.6 to 323.8)
+   * - ``core_clk`` FF, port registers
+     - 182.5 (178.0 to 186.2)
+     - 189.6 (184.5 to 198.9)
+   * - ``bus_clk`` SS, all registers
+     - 220.3 (216.6 to 224.5)
+     - 197.3 (193.9 to 199.9)
+   * - ``bus_clk`` FF, all registers
+     - 153.0 (150.5 to 155.7)
+     - 133.9 (130.1 to 138.4)
+   * - ``apb_pclk`` SS, all registers
+     - 115.4 (113.8 to 116.1)
+     - 106.7 (105.5 to 107.8)
+   * - ``apb_pclk`` FF, all registers
+     - 77.7 (76.3 to 78.7)
+     - 72.6 (71.3 to 73.7)
+
+The port arcs of the committed timing models, at the first point of each table (sharpest edge,
+lightest load), largest of each port group, against release 1.4's (``make compact-tables``, which
+writes these tables and the pin table above):
+
+.. include:: port_arcs_2.0_SS.rst
+
+.. include:: port_arcs_2.0_FF.rst
+
+``STATUS.ERROR`` is an ordinary register of the APB completer in release 2.0 (``u_apb.error_flag``),
+cleared synchronously as in release 1.4, and it is on a scan chain: 10,981 flops are on the 32 chains,
+one more than release 1.4's, whose flag is a spare flop off the chains. The scan ports, clocks and the
+chain count are release 1.4's, and the chain lengths differ by at most one. Test patterns are generated
+from release 2.0's own netlist.
+
+The supply grid is release 1.3's with the M8 straps half a pitch (5.12 um) further north, so that no
+M8 pair ends at the north edge, where the north pins cut the spine's M5 straps short.
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 has release 1.3's 64 clusters and 780 spare cells with release 1.3's mix. Every unit has at
+least the clusters that bring 90% of its registers within 50 um of one, after each centre moved onto a
+cell of the unit, and the own spare check finds 9,621 of 9,893 registers within reach and every unit
+at 90% or more. The map is runs/images/classifier_compact_spares.png.
+
+.. include:: spare_cells_2.0.rst
+
 Views
 -----
 

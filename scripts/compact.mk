@@ -39,3 +39,18 @@ compact-check-pins-bad:
 	@echo "$@: failed as expected"
 
 endif
+
+# generated tables of the integration notes: release 2.0's pins by edge, and its port arcs against
+# release 1.4's committed views at each corner of the functional mode
+COMPACT_PIN_TABLE := doc/pins_2.0.rst
+COMPACT_ARC_TABLES := doc/port_arcs_2.0_SS.rst doc/port_arcs_2.0_FF.rst
+
+.PHONY: compact-tables
+
+compact-tables: $(COMPACT_DIR)/flow/final/$(DESIGN).def
+	python3 scripts/pin_table.py $< --title "Signal pins of release 2.0" > $(COMPACT_PIN_TABLE)
+	for corner in SS FF; do \
+	  python3 scripts/port_arcs.py views/1.4/$(DESIGN)_func_$$corner.lib views/2.0/$(DESIGN)_func_$$corner.lib \
+	    --names "release 1.4" "release 2.0" --title "Port arcs at $$corner, functional mode" \
+	    > doc/port_arcs_2.0_$$corner.rst || exit 1; \
+	done
