@@ -332,3 +332,63 @@ Release 1.4, give the figures.
      - Serious
      - views/1.4 is checked against every kit driver and the ideal edge, as releases 1.1 to 1.3 are
      - the timing-model check of release 1.4 (own check)
+
+Release 2.0, the compact derivative
+-----------------------------------
+
+The plan for release 2.0 (release 1.4's function laid out afresh from synthesis in at most 90% of
+release 1.3's area, 3:2, with the same pin sides and order) was examined once against the floorplan, pin
+and settings scripts, the floorplan check, the run records and CI. Five findings were upheld and are
+part of the release's work. The run records, section Release 2.0, give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Run
+   * - C1
+     - The only 3:2 outline in the range with the 4.32 um height step is 467.80 x 311.04 um, with two
+       channels of 29.52 um, and the south channel's east edge needs 29.86 um for the result pins, their
+       reserve and 272 bus pins at release 1.3's pitch, so the pin stage stops; the 30 um channel minimum
+       fails too
+     - Serious
+     - A pin budget for each edge before the first layout: the middle macro row moves 0.48 um north, so
+       the south channel is 30.00 um and the north one 29.04 um, and the channel minimum is derived again
+       from horizontal tracks (22 um)
+     - the pin stage and the floorplan check of every attempt; the pin comparison with release 1.3
+       (0 differences in 1,412 ports)
+   * - C2
+     - The macros alone take 61.5% of the outline and with release 1.3's cells 68.4%, over the floorplan
+       check's ceiling of 68% for a 60% target, so CI's floorplan step fails on every landing
+     - Serious
+     - The outline is the derivative's requirement in place of requirement 10's 60%; flow/compact.tcl
+       takes the target from the die area (68.4%) and the floorplan check judges against it
+     - the floorplan check (67.9% of a 68.4% target) and its fault, release 1.3's placed design judged as
+       the derivative (61.2%, under the target)
+   * - C3
+     - With the spine kept at 45 um, the width lost comes out of the pair gaps (bucket 12.89 to 8.86 um,
+       trie 9.15 to 6.29 um), packing the lanes to about 75% on classes with about +30 ps
+     - Serious
+     - The width comes out of the spine (45.05 to 20.37 um), after a budget of every region's cells by
+       unit from release 1.3's placed database at 60% or less with padding; the gaps keep their widths
+     - the placed timing by class against release 1.3 at each attempt, and the routed slack
+   * - C4
+     - Release 1.3's settings fix its outline, and the grade's layout compares its pins shape for shape
+       with release 1.2's, so the derivative would keep the old outline or stop with 1,412 differences
+     - Serious
+     - flow/compact.tcl sets its own outline; the derivative's pin check compares ports, edge and order
+       with release 1.3's, and its fault swaps two pins on one edge; sign-off's frozen check keeps
+       ``ports`` and ``pin_order``
+     - the pin check and its fault (own check and sign-off fault)
+   * - C5
+     - CI that keeps release 1.4's change needs release 1.3's layout beside release 2.0's in one budget of
+       8 threads and 27.4 GB of 47 GB
+     - Serious
+     - CI lays out and judges release 2.0 in place of release 1.3's layout and release 1.4's change, and
+       keeps lock, design and bench of every configuration; releases 1.0 to 1.4 are held by the digests
+       of ``make signoff``, and the scripts that they read keep their output byte for byte
+     - CI measured on a clean checkout

@@ -791,3 +791,182 @@ Instances are counted as placed cells without tap, fill and decap cells. The cou
 synthesis and the first placement are compared with 76,000, and ``LANES`` moves only if another
 legal value comes nearer. Should synthesis give more than the roughly 110,000 cells that sign-off
 handles on this machine, ``LANES`` may go below 24. This document then states the new macro count.
+
+Compact derivative
+------------------
+
+Release 2.0 carries release 1.4's function (the counters cleared on read and ``STATUS.ERROR``) at the
+1.55 GHz grade in at most 90% of release 1.3's area, for a chip that places four classifiers. It is
+synthesized and laid out afresh, so the error flag is an ordinary register of the APB completer and is
+on a scan chain. Ports, pin sides, the order of the pins along each edge, the macros, clocks, budgets,
+layers and rules are release 1.3's. Releases 1.0 to 1.4 keep their outline and requirement 10's 60%.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Value
+     - Basis
+   * - Die, 3:2 with the long side east-west
+     - 467.802 x 311.040 um
+     - Derived
+   * - Die area (specification: 145,500 to 145,520 um2)
+     - 145,505.1 um2
+     - Derived
+   * - Height, 72 steps of 4.32 um (cell rows and the macros' M4 pin tracks)
+     - 311.04 um
+     - Derived
+   * - Width, 8,663 sites of 0.054 um
+     - 467.802 um
+     - Derived
+   * - 40 macros
+     - 89,503.7 um2, 61.5%
+     - Derived
+   * - Release 1.3's routed standard cells with the spare cells
+     - 9,959.4 um2
+     - Release run of release 1.3
+   * - Target utilization, macros and cells over the die
+     - 68.4%
+     - Derived
+
+The derivative's outline is its requirement and takes the place of requirement 10's 60% for release
+2.0 alone. flow/compact.tcl computes the target utilization from the die area, and the floorplan check
+holds the placed macros and cells within 3 points under and 8 points over it.
+
+Channels and pins
+~~~~~~~~~~~~~~~~~
+
+The three macro rows keep 84 um, which leaves 59.04 um for the two horizontal channels, 29.52 um each if
+equal. The east edge of the south channel must hold the 36 result pins with 4 reserve slots and 272
+bus pins, each two M4 tracks apart (0.096 um): 3.84 + 26.11 = 29.95 um. The middle macro row is
+therefore moved 0.48 um north, 10 M4 tracks, so that the macros' pins stay on track, which gives a
+south channel of 30.00 um and a north channel of 29.04 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - Edge
+     - Pins
+     - Space they need
+     - Space given
+   * - West
+     - ``key_*`` (130), north macro row
+     - 12.5 um
+     - 84 um
+   * - West
+     - ``pbus_in`` (272 in each channel)
+     - 26.1 um
+     - 30.00 and 29.04 um
+   * - East
+     - ``result_*`` (36) and 4 reserve slots, then ``pbus_out`` (272), south channel
+     - 29.95 um
+     - 30.00 um
+   * - East
+     - ``pbus_out`` (272), north channel
+     - 26.1 um
+     - 29.04 um
+   * - South
+     - ``apb_*`` (90), across the spine on M5
+     - 8.6 um
+     - 20.35 um
+   * - North
+     - clocks, ``core_rst_n``, scan ports (68), across the spine on M5
+     - 6.5 um
+     - 20.35 um
+
+The channel minimum is derived from horizontal tracks, in place of release 1.3's 30 um. Counted on
+release 1.3's routed database (scripts/channel_cuts.py), the nets that cross a vertical cut through a
+channel are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - Cut (um)
+     - What the channels carry there
+     - South
+     - North
+   * - 40 to 128
+     - Packet bus into stage 1, key fan-out from the admission logic, trie and leaf results
+     - 348 to 435
+     - 304 to 661
+   * - 150 to 209
+     - Issue FIFO to the row issuer, packet bus stage 1, keys and the row address to the channels
+     - 451 to 536
+     - 534 to 724
+   * - 250 to 335
+     - APB and table operations (write data to every channel), hits and IDs onto the encoder, packet bus
+       stage 2
+     - 505 to 731
+     - 374 to 492
+   * - 375 to 480
+     - Packet bus out, keys and row address to channels 6 to 11, their hits back
+     - 299 to 607
+     - 269 to 554
+
+M4 gives 20.8 horizontal tracks an um and M6 15.6, of which every fourth is reserved for the chip,
+leaving 11.7. M2 gives 25.9, of which half is taken as left to the cells in the channel rows. At the
+75% that global routing uses, that is 34.1 nets an um, so the 731 nets need 21.4 um and the channel
+minimum is 22 um. Clock trunks take a few M6 and M7 tracks at the spine and are left in the rounding.
+Both channels clear it by 7 um or more.
+
+Width
+~~~~~
+
+The width is 24.678 um less than release 1.3's 492.48 um, and it comes out of the spine. The cell area
+of each region of release 1.3's placed database (scripts/region_budget.tcl), with one site of padding
+each side of the padded cells, is the budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Region
+     - Release 1.3
+     - Cells, padded
+     - Release 2.0
+   * - Spine, full height
+     - 45.05 um, 6.0%
+     - 890 um2
+     - 20.37 um, 14.0%
+   * - Bucket pair gap, each of 12
+     - 12.87 um, 33 to 45%
+     - 304 to 411 um2
+     - unchanged
+   * - Trie pair gap, each of 8
+     - 9.15 um, 8 to 19%
+     - 46 to 116 um2
+     - unchanged
+   * - Channel region, fullest (issue FIFO, north, trie 3)
+     - 38.16 um high, 37.7%
+     - 613 um2
+     - 29.04 um high, 49.5%
+   * - Channel region, APB and table operations (south, bucket column 2)
+     - 38.16 um high, 20.6%
+     - 624 um2
+     - 30.00 um high, 26.2%
+
+Every region stays under 60% with padding. The pair gaps keep release 1.3's widths, so the classes that
+run through them (lane match and parity from the bucket macros, trie entries, the table write data) keep
+release 1.3's placement room; taking the width from the gaps instead would have packed the bucket gaps
+to about 75% on classes with about +30 ps.
+
+Packet bus stage 1 stands over trie level 3's west macro (centre x = 94.4 um), where release 1.3's
+channels carry 430 nets or fewer, with a fence 16 um wide, as dense as release 1.3's 12 um fence in 38
+um channels. The hops are then 94, 204 and 170 um. The first and last run against the 411 ps of each port
+budget and the middle one has a whole ``bus_clk`` period. At release 1.3's place a third of the way
+east, the fence stood beside the issue FIFO and left the north channel short of tracks.
+
+Settings
+~~~~~~~~
+
+flow/compact.tcl is read after release 1.3's settings and sets only the outline, the spine width, the
+move of the middle row, the channel minimum, the target utilization, the place and width of packet bus
+stage 1 and the spare-cell plan (64 clusters, as release 1.3, each unit with at least the clusters its
+reach takes). The scripts that releases 1.0 to 1.4 read take these settings with defaults that keep
+their output byte for byte, which the digests of ``make signoff`` hold.
