@@ -57,23 +57,20 @@ signoff_partial() {
 }
 
 # CI has the cores for one full-size layout at the thread count of make signoff, which a release's routed
-# database depends on. It lays out release 1.3, the grade's production layout, makes release 1.4's metal-only
-# change on it and judges the changed database, and keeps the lock, design and bench of all five releases.
-# The layouts of releases 1.0, 1.1 and 1.2 are left to make signoff, which rebuilds them, holds them to the
-# digests of their release runs and judges the frozen pins of release 1.3 against release 1.2's.
+# database depends on. It lays out release 2.0, the compact derivative, judges its database, and keeps the
+# lock, design and bench of all six releases. The layouts of releases 1.0 to 1.4 are left to make signoff,
+# which rebuilds them and holds them to the digests of their release runs, and so is the comparison of
+# release 2.0's ports and pin order with release 1.3's (its own check and sign-off's frozen check), since
+# release 1.3 is not built here.
 # At CI_THREADS=15 and FLOW_THREADS=8, the model tests (1 thread) and the function steps (4 and 3) run
-# beside place and flow (8), and floorplan (1) and early (2) on the placed design. The change takes the
-# flow's 8 threads, which then go to routing (4) and constrained (4); the function step's 4 go to routed,
-# the floorplan step's one to frozen, rules, equivalence and own_checks in turn, and the early step's two to
-# the DRC of the changed area, whose deck runs on the tiles of the change take one core each, two at a time.
-# On a clean checkout of commit 59914ed with an empty home folder and nothing else running, all 21 steps
-# passed in 1528 s (25.5 min): the longest chain is place, flow, change and constrained (1528 s), and
-# drc_clip, beside it, took 805 s with one clip a deck run (463 s alone on the working build in tiles).
+# beside place and flow (8), and floorplan (1) and early (2) on the placed design. The flow's 8 threads then
+# go to routing (4) and constrained (4); the function step's 4 go to routed, and the floorplan step's one to
+# rules, equivalence and own_checks in turn.
 
 step model "" "" python3 -m pytest -q tests/model
 step function "" "" signoff_partial classifier "$function_threads" --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function
-step sources "" "" make fast-design fast2-design eco2-design
+step sources "" "" make fast-design fast2-design eco2-design compact-design
 step function_releases sources function signoff_partial classifier_eco1 "$function_threads" --only lock,design,bench \
   --out build/signoff/ci_function_eco1
 step function_fast sources function_releases signoff_partial classifier_fast "$function_threads" --only lock,design,bench \
@@ -82,37 +79,32 @@ step function_fast2 sources function_fast signoff_partial classifier_fast2 "$fun
   --out build/signoff/ci_function_fast2
 step function_eco2 sources function_fast2 signoff_partial classifier_eco2 "$function_threads" --only lock,design,bench \
   --out build/signoff/ci_function_eco2
-step unit_eco2 sources function_eco2 make THREADS=2 eco2-unit eco2-model
+step function_compact sources function_eco2 signoff_partial classifier_compact "$function_threads" \
+  --only lock,design,bench --out build/signoff/ci_function_compact
+step unit_eco2 sources function_compact make THREADS=2 eco2-unit eco2-model
 
-# release 1.3 at full size: placement, then detailed routing, the final database and views
-step place sources "" make THREADS="$flow_threads" fast2-run-place
-step flow place "" make THREADS="$flow_threads" fast2
+# release 2.0 at full size: placement, then detailed routing, the final database and views
+step place sources "" make THREADS="$flow_threads" compact-run-place
+step flow place "" make THREADS="$flow_threads" compact
 
 # placed design against the floorplan and scan targets, and constraints before routing
-step floorplan place "" make THREADS=1 fast2-run-check-floorplan fast2-run-check-floorplan-bad
-step early place model signoff_partial classifier_fast2 2 --early build/fast2/flow/place/classifier.def \
+step floorplan place "" make THREADS=1 compact-run-check-floorplan compact-run-check-floorplan-bad
+step early place model signoff_partial classifier_compact 2 --early build/compact/flow/place/classifier.def \
   --out build/signoff/ci_early
 
-# release 1.4: the change of release 1.3's routed database, its GDS and views, and the layers, cells and
-# pins that it must keep
-step change flow "" make THREADS="$flow_threads" eco2
-step frozen change floorplan signoff_partial classifier_eco2 1 --only frozen --out build/signoff/ci_frozen
-
-# changed design: every net routed with no open or short, slack, structure, constraints that reach every
+# routed design: every net routed with no open or short, slack, structure, constraints that reach every
 # endpoint and match real paths, legal macros and a connected grid
-step routing change "" signoff_partial classifier_eco2 "$routing_threads" --only routing --out build/signoff/ci_routing
-step constrained change "" signoff_partial classifier_eco2 "$constrained_threads" --only constrained,exceptions \
+step routing flow "" signoff_partial classifier_compact "$routing_threads" --only routing --out build/signoff/ci_routing
+step constrained flow "" signoff_partial classifier_compact "$constrained_threads" --only constrained,exceptions \
   --out build/signoff/ci_constrained
-step routed change unit_eco2 signoff_partial classifier_eco2 "$function_threads" --only slack,structure,macros,grid \
+step routed flow unit_eco2 signoff_partial classifier_compact "$function_threads" --only slack,structure,macros,grid \
   --out build/signoff/ci_routed
 
-# changed design: manufacturability rules, equivalence to the patched RTL, own checks with the supply
-# comparison and the DRC of the changed area. own_checks comes after equivalence, which writes the routed
-# netlist that both read
-step rules change frozen make THREADS=1 eco2-run-check-rules eco2-run-check-rules-bad
-step equivalence change rules make THREADS=1 eco2-run-equiv-place
-step own_checks change equivalence make THREADS=1 eco2-ci-checks
-step drc_clip change early make THREADS=1 eco2-run-eco2-drc-clip
+# routed design: manufacturability rules, equivalence to the RTL, own checks. own_checks comes after
+# equivalence, which writes the routed netlist that both read
+step rules flow floorplan make THREADS=1 compact-run-check-rules compact-run-check-rules-bad
+step equivalence flow rules make THREADS=1 compact-run-equiv-place
+step own_checks flow equivalence make THREADS=1 compact-ci-checks
 
 wait
 
