@@ -116,19 +116,19 @@ patch = "eco/eco2/faults/error_kept_through_apb_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco1/faults/perr_same_cycle_dropped.patch"
+patch = "eco/eco2/faults/perr_same_cycle_dropped.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco1/faults/malformed_same_cycle_dropped.patch"
+patch = "eco/eco2/faults/malformed_same_cycle_dropped.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco1/faults/perr_not_cleared.patch"
+patch = "eco/eco2/faults/perr_not_cleared.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco1/faults/malformed_saturated_kept.patch"
+patch = "eco/eco2/faults/malformed_saturated_kept.patch"
 fails = "bench"
 
 # bad inputs of the own checks on release 2.0's database, planted after the stage that wrote the file and run
