@@ -11,6 +11,19 @@ POINT = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
 WIRE = re.compile(r"(?:ROUTED|NEW) (M\d)\s+(?:TAPER\s+|STYLE \d+\s+)?((?:\( [^)]*\)\s*)+)")
 
 
+def wire_segments(line):
+    """The straight pieces of the regular wiring on one line of NETS, as layer and end points."""
+    for layer, points in WIRE.findall(line):
+        x = y = None
+        path_points = []
+        for px, py in POINT.findall(points):
+            x = x if px == "*" else int(px)
+            y = y if py == "*" else int(py)
+            path_points.append((x, y))
+        for start, end in zip(path_points, path_points[1:]):
+            yield layer, start, end
+
+
 def read(path):
     units = None
     rows = set()
@@ -37,17 +50,9 @@ def read(path):
             elif section == "NETS":
                 if words[0] == "-":
                     name = words[1]
-                for layer, points in WIRE.findall(line):
-                    coordinates = POINT.findall(points)
-                    x = y = None
-                    path_points = []
-                    for px, py in coordinates:
-                        x = x if px == "*" else int(px)
-                        y = y if py == "*" else int(py)
-                        path_points.append((x, y))
-                    for (ax, ay), (bx, by) in zip(path_points, path_points[1:]):
-                        if ay == by and ax != bx:
-                            nets[name].append((layer, min(ax, bx), max(ax, bx), ay))
+                for layer, (ax, ay), (bx, by) in wire_segments(line):
+                    if ay == by and ax != bx:
+                        nets[name].append((layer, min(ax, bx), max(ax, bx), ay))
     return units, sorted(rows), nets
 
 

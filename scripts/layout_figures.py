@@ -7,8 +7,8 @@ import re
 import sys
 from collections import Counter
 
-POINT = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
-WIRE = re.compile(r"(?:ROUTED|NEW) (M\d)\s+(?:TAPER\s+|STYLE \d+\s+)?((?:\( [^)]*\)\s*)+)")
+from channel_cuts import wire_segments
+
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP|fakeram)")
 
 
@@ -47,15 +47,8 @@ def figures(path):
                     else:
                         cells["other buffers and inverters"] += 1
             elif section == "NETS":
-                for layer, points in WIRE.findall(line):
-                    x = y = None
-                    path_points = []
-                    for px, py in POINT.findall(points):
-                        x = x if px == "*" else int(px)
-                        y = y if py == "*" else int(py)
-                        path_points.append((x, y))
-                    for (ax, ay), (bx, by) in zip(path_points, path_points[1:]):
-                        lengths[layer] += abs(ax - bx) + abs(ay - by)
+                for layer, (ax, ay), (bx, by) in wire_segments(line):
+                    lengths[layer] += abs(ax - bx) + abs(ay - by)
     if not units or not cells["cells"]:
         sys.exit(f"layout_figures: {path} has no UNITS or no cells")
     return {layer: length / units for layer, length in lengths.items()}, cells
