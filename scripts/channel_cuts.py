@@ -27,7 +27,6 @@ def wire_segments(line):
 def read(path):
     units = None
     rows = set()
-    macro_height = None
     nets = defaultdict(list)
     section = None
     name = None
