@@ -91,10 +91,13 @@ Ports
      - all
      - Scan chain ends. ``scan_out`` is 0 in the RTL and carries the chains after stitching
 
-The three clocks are mutually asynchronous. Every key and result transfer is a valid and ready
-handshake on the rising edge of ``core_clk``: a transfer takes place at an edge where both are high.
-``result_data`` holds still while ``result_valid`` is high and ``result_ready`` is low.
-``key_ready`` does not depend on ``key_valid`` in the same cycle.
+The three clocks are mutually asynchronous. ``bus_clk`` may stop at any time. ``core_clk`` and
+``apb_pclk`` may stop only together, while no key, result or command is in the block.
+
+Every key and result transfer is a valid and ready handshake on the rising edge of ``core_clk``: a
+transfer takes place at an edge where both are high. ``key_valid`` may fall, and ``key_data`` change,
+before the key is taken. ``result_valid`` stays high, with ``result_data`` unchanged, until the result
+is taken. ``key_ready`` does not depend on ``key_valid`` in the same cycle.
 
 Key format
 ----------
@@ -383,13 +386,14 @@ Registers
    * - 0x014
      - ``COMMAND``
      - W
-     - Bit 0 ``WRITE`` (1 write, 0 read). A write starts the command. Reads return 0
+     - Bit 0 ``WRITE`` (1 write, 0 read). Bits 31:1 are ignored. A write starts the command.
+       Reads return 0
    * - 0x018
      - ``STATUS``
      - R
      - Bit 0 ``CORE_RESET`` (the core is in reset), bit 1 ``BUSY`` (the core is handling a
-       command, which it does until it has seen the request fall a few cycles after the
-       ``COMMAND`` transfer ends)
+       command). ``BUSY`` reads 0 in a ``STATUS`` read that starts after the ``COMMAND`` transfer
+       has ended, unless an APB reset cut that transfer
    * - 0x020
      - ``RDATA0``
      - R
@@ -451,7 +455,8 @@ with the payload.
 A read returns the entry in ``RDATA0`` (trie, with ``RDATA1`` to ``RDATA3`` zero) or in ``RDATA3``
 to ``RDATA0`` (bucket). A read of table 5 returns the counters in ``RDATA0`` (bits 15:0 parity-error
 count, bits 31:16 malformed count) and zeros in the rest. A write command leaves ``RDATAn``
-unchanged. ``RDATAn`` are updated as the ``COMMAND`` transfer ends.
+unchanged. ``RDATAn`` are updated, all four together, at the ``apb_pclk`` edge at which
+``apb_pready`` rises.
 
 The counters are 16 bits and stop at 65535. The parity-error count increments for every result
 with the parity-error bit set. The malformed count increments for every key whose walk ended on a
@@ -471,8 +476,8 @@ keys, and travel in key order. Each key therefore sees every write that entered 
 that entered after it, and never half of a write. A command enters after its ``COMMAND`` transfer
 starts and before it ends: a key accepted before the transfer's setup phase sees the old entry, a
 key accepted after the transfer ends sees the new one, and a key accepted in between sees either.
-The counters are read when the command reaches the core, so results that leave around a table 5
-read may be counted in it or in the next read, and each is counted in one of them.
+A result is counted as it is made, before it waits in the result queue, and a malformed key as its
+walk ends, so a table 5 read counts what was made before the command reached the core.
 
 Only one command is in progress at a time, because the ``COMMAND`` transfer holds the bus. The core
 takes its own copy of ``ENTRYn`` and ``TARGET`` when the command starts, so a later write to them
@@ -523,9 +528,12 @@ synchronisers on both sides of the table handshake, so each side sees the other'
        Commands that arrive during the clear wait for it
    * - ``apb_presetn``
      - The transfer in progress is abandoned. ``ENTRYn``, ``TARGET`` and ``RDATAn`` keep their
-       values. A command that had already reached the core is carried out whole, with the values it
-       took when it started. The first command after the reset waits until ``STATUS.BUSY`` is low
-       before it is passed to the core. Lookups are not disturbed
+       values. A write to ``ENTRYn`` or ``TARGET`` that the reset cuts may or may not have taken
+       effect. A command that had already reached the core is carried out whole, with the values it
+       took when it started. A command reaches the core 3 ``core_clk`` cycles after the first access
+       cycle of its ``COMMAND`` transfer ends, or after the hardware clear or ``STATUS.BUSY``
+       falling when it waits for them. The first command after the reset waits until
+       ``STATUS.BUSY`` is low before it is passed to the core. Lookups are not disturbed
    * - both
      - As above together. The tables are cleared
    * - neither

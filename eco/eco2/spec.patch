@@ -1,16 +1,19 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -389,7 +389,8 @@
+@@ -392,8 +392,10 @@
+      - ``STATUS``
       - R
       - Bit 0 ``CORE_RESET`` (the core is in reset), bit 1 ``BUSY`` (the core is handling a
-        command, which it does until it has seen the request fall a few cycles after the
--       ``COMMAND`` transfer ends)
-+       ``COMMAND`` transfer ends), bit 2 ``ERROR`` (a transfer has ended with ``apb_pslverr``
-+       since the last ``STATUS`` read, see `Error flag`_). Other bits read 0
+-       command). ``BUSY`` reads 0 in a ``STATUS`` read that starts after the ``COMMAND`` transfer
+-       has ended, unless an APB reset cut that transfer
++       command), bit 2 ``ERROR`` (a transfer has ended with ``apb_pslverr`` since the last
++       ``STATUS`` read, see `Error flag`_). Other bits read 0. ``BUSY`` reads 0 in a ``STATUS``
++       read that starts after the ``COMMAND`` transfer has ended, unless an APB reset cut that
++       transfer
     * - 0x020
       - ``RDATA0``
       - R
-@@ -411,6 +412,26 @@
+@@ -415,6 +417,26 @@
  ``STATUS`` or ``RDATAn``, changes nothing and ends with ``apb_pslverr``. ``ENTRYn``, ``TARGET`` and
  ``RDATAn`` are not reset, so they are unknown after power-up until written.
  
@@ -37,16 +40,17 @@
  Table codes and indexes
  ~~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -525,7 +546,7 @@
-      - The transfer in progress is abandoned. ``ENTRYn``, ``TARGET`` and ``RDATAn`` keep their
-        values. A command that had already reached the core is carried out whole, with the values it
-        took when it started. The first command after the reset waits until ``STATUS.BUSY`` is low
--       before it is passed to the core. Lookups are not disturbed
-+       before it is passed to the core. ``STATUS.ERROR`` is cleared. Lookups are not disturbed
+@@ -533,7 +555,8 @@
+        took when it started. A command reaches the core 3 ``core_clk`` cycles after the first access
+        cycle of its ``COMMAND`` transfer ends, or after the hardware clear or ``STATUS.BUSY``
+        falling when it waits for them. The first command after the reset waits until
+-       ``STATUS.BUSY`` is low before it is passed to the core. Lookups are not disturbed
++       ``STATUS.BUSY`` is low before it is passed to the core. ``STATUS.ERROR`` is cleared.
++       Lookups are not disturbed
     * - both
       - As above together. The tables are cleared
     * - neither
-@@ -542,3 +563,18 @@
+@@ -550,3 +573,18 @@
  ``scan_en`` is 0 in functional operation. In scan shift every clock runs at 10 ns, ``scan_en`` is 1,
  and chain ``i`` shifts from ``scan_in[i]`` to ``scan_out[i]``. The reset synchroniser flops are not on
  any chain, because their asynchronous clear has no scan equivalent in the library.
