@@ -216,6 +216,7 @@ include scripts/timing_model.mk
 include scripts/integration.mk
 include scripts/eco_sources.mk
 include scripts/eco2_sources.mk
+include scripts/eco3_sources.mk
 include scripts/eco_layout.mk
 include scripts/fast.mk
 include scripts/fast2.mk

@@ -1,0 +1,13 @@
+deliberate test bug: a counter read leaves the parity-error count as it was, as release 1.0 did.
+Never apply to rtl/ or to the patched copy's sources of a working build; the sign-off run plants it in a copy of the project and build.
+--- a/build/eco3/rtl/cls_op_engine.sv
++++ b/build/eco3/rtl/cls_op_engine.sv
+@@ -163,7 +163,7 @@
+       malformed_count <= '0;
+     end else if (counters_read) begin
+       // an event in the sampling cycle opens the new period
+-      perr_count <= 16'(result_perr_pulse);
++      perr_count <= perr_count + 16'(result_perr_pulse && perr_count != 16'hffff);
+       malformed_count <= 16'(malformed_pulse);
+     end else if (counts_restored) begin
+       perr_count <= perr_sum[16] ? 16'hffff : perr_sum[15:0];
