@@ -289,7 +289,7 @@ signoff_release_1_4 = \
 	$(SIGNOFF_MAKE) eco2-own-checks || status=1;
 
 signoff_release = \
-	signoff run signoff/classifier_compact.toml -j $(THREADS) -D eco2=$(ECO2_DIR) -D fast2=$(FAST2_DIR) \
+	signoff run signoff/classifier_compact.toml -j $(THREADS) -D eco3=$(ECO3_DIR) -D fast2=$(FAST2_DIR) \
 	  -D compact=$(COMPACT_DIR) --out $(COMPACT_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(call trim_signoff,$(COMPACT_SIGNOFF_DIR)); \
 	$(SIGNOFF_MAKE) compact-own-checks || status=1;

@@ -62,10 +62,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay [expr {$budget + 500}] -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 
-# the clock-domain crossings are the same in both modes: request, command tag, acknowledge, tag echo, busy and
-# core reset level each pass a two-flop synchroniser, and the table, index, write flag, staged entry and read
-# data are held steady by that handshake from before the request until after the acknowledge (see the
-# functional constraints); hold between unrelated clocks means nothing, and the bound is one shift period
+# the clock-domain crossings are the same in both modes: request (and before release 2.0 the command tag),
+# acknowledge, tag echo, busy and core reset level each pass a two-flop synchroniser, and the table, index,
+# write flag, staged entry and read data are held steady by that handshake from before the request until after
+# the acknowledge (see the functional constraints); hold between unrelated clocks means nothing, and the bound
+# is one shift period
 set apb_registers [all_registers -clock apb_pclk]
 set core_registers [all_registers -clock core_clk]
 set core_first_stages [get_cells u_ops.*_sync.stage1*]
@@ -82,3 +83,16 @@ set read_data [get_cells u_ops.cmd_read_data*]
 set read_captures [get_cells u_apb.read_data*]
 set_max_delay $period(core_clk) -ignore_clock_latency -from $read_data -to $read_captures
 set_false_path -hold -from $read_data -to $read_captures
+
+# release 2.0 copies the command tag as a command field, and its answer flag is held from the edge that drops
+# the request until the next request rises; neither register exists in earlier releases
+set answer_flag [get_cells -quiet u_apb.cmd_taken*]
+if {[llength $answer_flag]} {
+  set tag_field [get_cells u_apb.cmd_tag*]
+  set tag_capture [get_cells u_ops.cmd_ack_tag*]
+  set_max_delay $period(core_clk) -ignore_clock_latency -from $tag_field -to $tag_capture
+  set_false_path -hold -from $tag_field -to $tag_capture
+  set answer_capture [get_cells u_ops.answer_taken*]
+  set_max_delay $period(core_clk) -ignore_clock_latency -from $answer_flag -to $answer_capture
+  set_false_path -hold -from $answer_flag -to $answer_capture
+}

@@ -243,8 +243,11 @@ Clocks
      - ``u_apb`` and ``u_apb_reset``
 
 The three clocks are mutually asynchronous. The packet bus has no crossing, because its stages
-exchange nothing with the rest of the block. Every other crossing is between ``u_apb`` and ``u_ops``
-and passes through two-flop synchronisers behind the ``cls_sync`` wrapper.
+exchange nothing with the rest of the block. Every other crossing is between ``u_apb`` and ``u_ops``.
+Single levels pass through two-flop synchronisers behind the ``cls_sync`` wrapper. Values that are
+used together with a level are held still around its change and copied only on the synchronised
+level, because two wires that change at one edge can reach their synchronisers a cycle apart. The
+table gives release 2.0's crossings.
 
 .. list-table::
    :header-rows: 1
@@ -256,16 +259,19 @@ and passes through two-flop synchronisers behind the ``cls_sync`` wrapper.
    * - Command request
      - APB to core
      - Two flops
-   * - Command tag
-     - APB to core
-     - Two flops, set before the request rises
-   * - Entry, table, index, write bit
+   * - Entry, table, index, write bit, command tag
      - APB to core
      - None. Held from the edge that raises the request until the acknowledge is seen, and copied
        by the core only after the request has passed its two flops
+   * - Answer flag (``cmd_taken``)
+     - APB to core
+     - None. Set at the edge that drops the request when ``RDATAn`` load, held until the next
+       request rises, and copied by the core in the cycle in which it sees the request fall
    * - Acknowledge and echoed tag
      - Core to APB
-     - Two flops each, the tag stable while the acknowledge is high
+     - Two flops each. The tag changes two core cycles or more before the acknowledge rises and
+       stays while it is high, and the APB side compares it in every cycle, so a tag that arrives
+       late only delays the end of the transfer
    * - Busy level
      - Core to APB
      - Two flops, shown as ``STATUS.BUSY``
@@ -280,10 +286,21 @@ Table handshake
 ~~~~~~~~~~~~~~~
 
 The handshake is four-phase. The APB side sets a new tag, different from the last tag that the core
-echoed, and raises the request. The core copies the command, carries it out, and raises the
-acknowledge with the tag that it copied. The APB side ends the transfer only on an acknowledge that
-carries its own tag, then drops the request, and the core drops the acknowledge. The core's busy
+echoed, and raises the request. The core copies the command with its tag, carries it out, and raises
+the acknowledge with the tag that it copied. The APB side ends the transfer only on an acknowledge
+that carries its own tag, then drops the request, and the core drops the acknowledge. The core's busy
 level rises when it takes a command and falls one cycle after the acknowledge falls.
+
+A table 5 read samples the counters and restarts them. The APB side sets the answer flag at the edge
+at which ``RDATAn`` load, which is also the edge that drops the request. When the core sees the
+request fall without the flag, an APB reset has cut the transfer, and the core adds the sampled
+counts back into the counters in the cycle in which busy falls, so the next read returns them.
+
+Releases 1.0 to 1.4 pass the tag through two flops of its own and copy it in the cycle in which the
+core takes the request, and the APB side changes it at the edge that raises the request. A tag that
+reaches its synchroniser a core cycle after the request leaves the core acknowledging with the old
+tag, and the transfer never ends. Releases 1.1 to 1.4 have no answer flag, so a table 5 read cut by
+an APB reset loses its counts.
 
 The tag alone does not protect the handshake across an APB reset, because the reset clears the APB
 side's copy of the tag while the core may still be working on the old command. The APB side

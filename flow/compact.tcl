@@ -42,3 +42,12 @@ set spare_cluster_total 64
 # top pair ended at the north edge, where the pins cut the spine's M5 straps short, and the via stacks
 # there moved 38 nm off the free M6 track, within the reserved track's keep-out
 set m8_strap_shift 5.12
+
+# the repair after legalisation mends only the paths that legalisation stretched: sizing every cell of the
+# design there gave larger flops, a larger clock tree and 0.6 mW more on the workload
+set place_touch_up_failing_only 1
+
+# the workload's power stands within 0.3 mW of the goal after routing, so logic cells with setup slack over
+# a margin of 6 ps by a floor move to the regular threshold on the routed database, the floor from 150 ps
+# down to 12 ps
+set threshold_recovery {6 {150 80 50 35 25 18 12}}

@@ -1,3 +1,4 @@
+source flow/stage.tcl
 source flow/setup.tcl
 source flow/rules.tcl
 source flow/spares.tcl
@@ -18,7 +19,11 @@ detailed_placement
 # legalisation moves some cells by tens of microns out of the crowded channel rows, which undoes part of
 # the repair: repair once more on the legal placement
 estimate_parasitics -placement
-repair_timing -setup
+if {$place_touch_up_failing_only} {
+  run_hook place_touch_up
+} else {
+  repair_timing -setup
+}
 detailed_placement
 check_placement -verbose
 

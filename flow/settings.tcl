@@ -66,8 +66,9 @@ set sync_first_stage {*_sync.stage1*}
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
 
-# placement
+# placement; a grade may repair only the failing paths after legalisation
 set place_density 0.60
+set place_touch_up_failing_only 0
 
 # floorplan check: utilization of the placed cells and macros may pass the target by the room that scan
 # flops and repairs take, and fall short of it by the rounding of the outline
@@ -104,6 +105,9 @@ foreach flavour {R L SL} {
 # 6 ps worse than the block alone, and routing takes up to 10 ps from the margin held at the global routes,
 # so the routed margin equals that of the earlier stages
 set routed_hold_margin 15
+
+# threshold recovery on the routed database: setup margin and slack floors (ps), none by default
+set threshold_recovery {}
 
 # rule check on the routed database: trunk wire below the trunk layers counts as pin access within this
 # distance of one of the net's own pins

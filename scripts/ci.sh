@@ -83,7 +83,7 @@ step function_eco2 sources function_fast2 signoff_partial classifier_eco2 "$func
   --out build/signoff/ci_function_eco2
 step function_compact sources function_eco2 signoff_partial classifier_compact "$function_threads" \
   --only lock,design,bench --out build/signoff/ci_function_compact
-step unit_eco2 sources function_compact make THREADS=2 eco2-unit eco2-model
+step unit sources function_compact make THREADS=2 eco2-unit eco2-model eco3-unit eco3-model
 
 # release 2.0 at full size: placement, then detailed routing, the final database and views
 step place sources "" make THREADS="$flow_threads" compact-run-place
@@ -99,7 +99,7 @@ step early place model signoff_partial classifier_compact 2 --early build/compac
 step routing flow "" signoff_partial classifier_compact "$routing_threads" --only routing --out build/signoff/ci_routing
 step constrained flow "" signoff_partial classifier_compact "$constrained_threads" --only constrained,exceptions \
   --out build/signoff/ci_constrained
-step routed flow unit_eco2 signoff_partial classifier_compact "$function_threads" --only slack,structure,macros,grid \
+step routed flow unit signoff_partial classifier_compact "$function_threads" --only slack,structure,macros,grid \
   --out build/signoff/ci_routed
 
 # routed design: manufacturability rules, equivalence to the RTL, own checks. own_checks comes after

@@ -3,10 +3,11 @@ name = "classifier-compact"
 design = "$compact/design.json"
 patience = 3
 
-# release 2.0, the compact derivative: the RTL of release 1.4 (the patched copy in $eco2) laid out afresh at
-# 645 ps in 90% of release 1.3's area, with release 1.3's ports, pin edges and pin order
+# release 2.0, the compact derivative: the RTL of release 1.4 with the mends of the table handshake (the patched
+# copy in $eco3) laid out afresh at 645 ps in 90% of release 1.3's area, with release 1.3's ports, pin edges and
+# pin order
 [vars]
-eco2 = "build/eco2"
+eco3 = "build/eco3"
 fast2 = "build/fast2"
 compact = "build/compact"
 
@@ -58,14 +59,20 @@ reason = "the APB reset is asserted asynchronously and released through its own 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.cmd_req", "u_apb.cmd_tag", "u_ops.cmd_ack", "u_ops.cmd_ack_tag", "u_ops.cmd_busy", "u_core_reset.stage2"]
-reason = "four-phase command handshake: request and tag into the core, acknowledge, tag, busy and the core-in-reset level back to the APB side, each through two flops"
+from = ["u_apb.cmd_req", "u_ops.cmd_ack", "u_ops.cmd_ack_tag", "u_ops.cmd_busy", "u_core_reset.stage2"]
+reason = "four-phase command handshake: the request into the core, and the acknowledge, its tag, busy and the core-in-reset level back to the APB side, each through two flops. The core sets the tag two cycles or more before the acknowledge rises and the APB side compares it in every cycle, so a late tag only delays the end of the transfer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.cmd_write", "u_apb.target_table", "u_apb.target_index", "u_apb.entry"]
-to = ["u_ops.op_write", "u_ops.op_table", "u_ops.op_index", "u_ops.op_entry"]
-reason = "command fields held still while the request is high; the core loads them only on the synchronised request"
+from = ["u_apb.cmd_write", "u_apb.cmd_tag", "u_apb.target_table", "u_apb.target_index", "u_apb.entry"]
+to = ["u_ops.op_write", "u_ops.cmd_ack_tag", "u_ops.op_table", "u_ops.op_index", "u_ops.op_entry"]
+reason = "command fields and the command tag, set at or before the edge that raises the request and held still while it is high; the core loads them only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cmd_taken"]
+to = ["u_ops.answer_taken"]
+reason = "answer flag, set at the edge that lowers the request and held still until the next request rises, which waits for busy to fall; the core loads it only as the synchronised request falls"
 
 [[crossing]]
 scheme = "qualified"
@@ -86,49 +93,66 @@ built = "$compact/views/classifier.lef"
 committed = "views/2.0/classifier_*.lib"
 built = "$compact/views/classifier_*.lib"
 
-# the function of release 1.4: faults of STATUS.ERROR and of release 1.1's counters on the patched copy
+# the function of release 2.0: faults of STATUS.ERROR, of release 1.1's counters and of the counts kept by a cut
+# table 5 read, on the patched copy
 [[fault]]
-patch = "eco/eco2/faults/error_lost_command_not_set.patch"
+patch = "eco/eco3/faults/error_lost_command_not_set.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco2/faults/error_cleared_by_other_read.patch"
+patch = "eco/eco3/faults/error_cleared_by_other_read.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco2/faults/error_not_cleared_by_read.patch"
+patch = "eco/eco3/faults/error_not_cleared_by_read.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco2/faults/error_cleared_before_sampled.patch"
+patch = "eco/eco3/faults/error_cleared_before_sampled.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco2/faults/error_set_by_command.patch"
+patch = "eco/eco3/faults/error_set_by_command.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco2/faults/error_cleared_by_core_reset.patch"
+patch = "eco/eco3/faults/error_cleared_by_core_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco2/faults/error_kept_through_apb_reset.patch"
+patch = "eco/eco3/faults/error_kept_through_apb_reset.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco2/faults/perr_same_cycle_dropped.patch"
+patch = "eco/eco3/faults/perr_same_cycle_dropped.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco2/faults/malformed_same_cycle_dropped.patch"
+patch = "eco/eco3/faults/malformed_same_cycle_dropped.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco2/faults/perr_not_cleared.patch"
+patch = "eco/eco3/faults/perr_not_cleared.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco2/faults/malformed_saturated_kept.patch"
+patch = "eco/eco3/faults/malformed_saturated_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco3/faults/cut_read_counts_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco3/faults/taken_read_restored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco3/faults/restored_count_wraps.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/eco3/faults/answer_flag_kept.patch"
 fails = "bench"
 
 # bad inputs of the own checks on release 2.0's database, planted after the stage that wrote the file and run
