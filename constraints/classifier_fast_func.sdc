@@ -110,15 +110,15 @@ set read_captures [get_cells u_apb.read_data*]
 set_max_delay $period(core_clk) -ignore_clock_latency -from $read_data -to $read_captures
 set_false_path -hold -from $read_data -to $read_captures
 
-# release 2.0 copies the command tag as a command field, and its answer flag is held from the edge that drops
-# the request until the next request rises; neither register exists in earlier releases
-set answer_flag [get_cells -quiet u_apb.cmd_taken*]
-if {[llength $answer_flag]} {
+# release 2.0 copies the command tag as a command field, and reads the answer flags, which change only while
+# no request is high, as it takes a command; the flags exist in no earlier release
+set answer_flags [get_cells -quiet u_apb.cmd_taken*]
+if {[llength $answer_flags]} {
   set tag_field [get_cells u_apb.cmd_tag*]
   set tag_capture [get_cells u_ops.cmd_ack_tag*]
   set_max_delay $period(core_clk) -ignore_clock_latency -from $tag_field -to $tag_capture
   set_false_path -hold -from $tag_field -to $tag_capture
-  set answer_capture [get_cells u_ops.answer_taken*]
-  set_max_delay $period(core_clk) -ignore_clock_latency -from $answer_flag -to $answer_capture
-  set_false_path -hold -from $answer_flag -to $answer_capture
+  set counters [get_cells {u_ops.perr_count* u_ops.malformed_count*}]
+  set_max_delay $period(core_clk) -ignore_clock_latency -from $answer_flags -to $counters
+  set_false_path -hold -from $answer_flags -to $counters
 }

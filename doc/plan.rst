@@ -263,10 +263,10 @@ table gives release 2.0's crossings.
      - APB to core
      - None. Held from the edge that raises the request until the acknowledge is seen, and copied
        by the core only after the request has passed its two flops
-   * - Answer flag (``cmd_taken``)
+   * - Answer flags (``cmd_taken``), one for each tag value
      - APB to core
-     - None. Set at the edge that drops the request when ``RDATAn`` load, held until the next
-       request rises, and copied by the core in the cycle in which it sees the request fall
+     - None. Written as a transfer ends or an APB reset cuts it, before the next request rises, and
+       read by the core only as it takes the next command
    * - Acknowledge and echoed tag
      - Core to APB
      - Two flops each. The tag changes two core cycles or more before the acknowledge rises and
@@ -291,10 +291,15 @@ the acknowledge with the tag that it copied. The APB side ends the transfer only
 that carries its own tag, then drops the request, and the core drops the acknowledge. The core's busy
 level rises when it takes a command and falls one cycle after the acknowledge falls.
 
-A table 5 read samples the counters and restarts them. The APB side sets the answer flag at the edge
-at which ``RDATAn`` load, which is also the edge that drops the request. When the core sees the
-request fall without the flag, an APB reset has cut the transfer, and the core adds the sampled
-counts back into the counters in the cycle in which busy falls, so the next read returns them.
+A table 5 read samples the counters and restarts them, and its counts stay in the read data register.
+The APB side sets the answer flag of the command's tag at the edge at which the transfer ends with
+``apb_pready`` high, and clears it at the first edge of an APB reset that cuts a command after its
+request rose. When the core takes the next command, a clear flag for its last command's tag means that
+the requester never received that read, and the core adds the held counts back into the counters at
+that edge, so the next read returns them. The flag cannot be read as the command ends, because the
+transfer ends an APB cycle after the request falls, and busy must fall before then for ``STATUS.BUSY``
+to read 0 after the transfer. Two commands that the core takes one after the other have different
+tags, so a later command that is raised and cut before the core takes it writes the other flag.
 
 Releases 1.0 to 1.4 pass the tag through two flops of its own and copy it in the cycle in which the
 core takes the request, and the APB side changes it at the edge that raises the request. A tag that

@@ -71,8 +71,8 @@ reason = "command fields and the command tag, set at or before the edge that rai
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.cmd_taken"]
-to = ["u_ops.answer_taken"]
-reason = "answer flag, set at the edge that lowers the request and held still until the next request rises, which waits for busy to fall; the core loads it only as the synchronised request falls"
+to = ["u_ops.perr_count", "u_ops.malformed_count"]
+reason = "answer flags, written as a command transfer ends or is cut and held still until the next request rises; the core reads the flag of its last command's tag only as it takes the next command on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
@@ -152,7 +152,7 @@ patch = "eco/eco3/faults/restored_count_wraps.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/eco3/faults/answer_flag_kept.patch"
+patch = "eco/eco3/faults/answer_flag_not_cleared.patch"
 fails = "bench"
 
 # bad inputs of the own checks on release 2.0's database, planted after the stage that wrote the file and run

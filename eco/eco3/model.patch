@@ -18,9 +18,9 @@
  
 +    def cut_command(self, write, answered=False):
 +        """An APB reset cuts a COMMAND transfer after the command has reached the core, which carries it
-+        out whole. Until apb_pready has risen (answered) RDATAn keep their values, and a table 5 read
-+        leaves its counts in the counters for the next read."""
-+        self._command(write, answered)
++        out whole. RDATAn take the answer only if apb_pready had risen (answered), and a table 5 read
++        leaves its counts in the counters for the next read either way."""
++        self._command(write, answered, received=False)
 +        self.apb_reset()
 +
      @staticmethod
@@ -31,7 +31,7 @@
          return 0, True
  
 -    def _command(self, write):
-+    def _command(self, write, answered=True):
++    def _command(self, write, answered=True, received=True):
          if self.target is None:
              raise ValueError("COMMAND written while TARGET is unknown")
          table = self.target >> 16 & 0x7
@@ -45,7 +45,7 @@
 +        if answered:
              self.read_data = [_bit_field(outcome.read_data, 32 * slot, 32) for slot in range(4)]
 -        return outcome.refused
-+        elif table == TABLE_COUNTERS:
++        if not received and table == TABLE_COUNTERS:
 +            self.classifier.restore_counters(outcome.read_data)
 +        return False
  

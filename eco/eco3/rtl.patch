@@ -4,7 +4,7 @@
    logic         cmd_ack_tag;
    logic         cmd_busy;
    logic [127:0] cmd_read_data;
-+  logic         cmd_taken;
++  logic [1:0]   cmd_taken;
  
    cls_op_engine u_ops (
      .clk(core_clk),
@@ -33,12 +33,30 @@
 -  input  logic         core_reset_n
 +  input  logic         core_reset_n,
 +
-+  // to the core: the answer of the command in progress has been loaded into RDATAn
-+  output logic         cmd_taken
++  // to the core: for each tag, whether the last command transfer with it ended with apb_pready
++  output logic [1:0]   cmd_taken
  );
  
    localparam logic [9:0] WORD_TARGET = 10'h004;
-@@ -207,7 +210,8 @@
+@@ -79,6 +82,7 @@
+   logic [31:0]  prdata_reg;
+   logic         command_active;
+   logic         error_flag;
++  logic         answer_ready;
+ 
+   assign cmd_entry = entry;
+   assign cmd_index = target_index;
+@@ -177,7 +181,9 @@
+       command_active <= 1'b0;
+       cmd_req <= 1'b0;
+       error_flag <= 1'b0;
++      answer_ready <= 1'b0;
+     end else begin
++      answer_ready <= command_done;
+       if (transfer_error) begin
+         error_flag <= 1'b1;
+       end else if (status_read_end) begin
+@@ -207,7 +213,8 @@
    end
  
    // the new tag differs from the one the core last answered with, so a late
@@ -48,32 +66,36 @@
    always_ff @(posedge clk) begin
      if (raise_request) begin
        cmd_tag <= !ack_tag_synced;
-@@ -241,13 +245,29 @@
+@@ -241,13 +248,33 @@
      end
    end
  
 -  // read data of a finished read command
-+  // read data of a finished read command, loaded at the edge at which apb_pready rises. cmd_taken
-+  // rises at the same edge and falls as the next request rises, so it holds still from the edge at
-+  // which the request falls until the core has seen that fall. It has no reset: an APB reset after
-+  // the load leaves it set, and one that cuts the command before the load leaves it clear, so the
-+  // core keeps the counts of a table 5 read that never reached RDATAn
-+  logic answer_loaded;
-+
-+  assign answer_loaded = rst_n && command_done;
-+
++  // read data of a finished read command, loaded at the edge at which apb_pready rises
    always_ff @(posedge clk) begin
 -    if (command_done && !cmd_write) begin
-+    if (answer_loaded && !cmd_write) begin
++    if (rst_n && command_done && !cmd_write) begin
        read_data <= cmd_read_data;
      end
    end
  
++  // answer flag of the command's tag: set as a command transfer ends, at the edge after apb_pready
++  // rose, and cleared at the first edge of an APB reset that cuts a command after its request rose.
++  // The core reads the flag of its last command's tag when it takes the next one, so a table 5 read
++  // that the requester never received puts its counts back. Commands that the core takes one after the
++  // other have different tags, so the flag of a command is still its own when the core reads it. The
++  // flags have no reset and change only while no request is high
++  logic answer_end;
++  logic answer_cut;
++
++  assign answer_end = rst_n && answer_ready;
++  assign answer_cut = !rst_n && (cmd_req || answer_ready);
++
 +  always_ff @(posedge clk) begin
-+    if (raise_request) begin
-+      cmd_taken <= 1'b0;
-+    end else if (answer_loaded) begin
-+      cmd_taken <= 1'b1;
++    for (int tag = 0; tag < 2; tag++) begin
++      if (cmd_tag == 1'(tag) && (answer_end || answer_cut)) begin
++        cmd_taken[tag] <= answer_end;
++      end
 +    end
 +  end
 +
@@ -86,7 +108,7 @@
    output logic         cmd_ack_tag,
    output logic         cmd_busy,
    output logic [127:0] cmd_read_data,
-+  input  logic         cmd_taken,
++  input  logic [1:0]   cmd_taken,
  
    // admission
    output logic         op_pending,
@@ -124,37 +146,40 @@
        end
        if (started) begin
          op_pending <= !counters_read;
-@@ -139,9 +134,28 @@
+@@ -139,9 +134,31 @@
      end
    end
  
 -  // status counters
-+  // the apb side's answer flag, copied in the cycle in which the core sees the request fall: it
-+  // changed at the apb edge that lowered the request and holds still until the next request
-+  logic answer_taken;
-+
-+  always_ff @(posedge clk) begin
-+    if (cmd_ack && !req_synced) begin
-+      answer_taken <= cmd_taken;
-+    end
-+  end
-+
-+  // status counters. A table 5 read samples them into cmd_read_data and restarts them; if the apb
-+  // side never loaded that answer into RDATAn (an apb reset cut the command), the sampled counts are
-+  // added back as the command ends, in the cycle after the acknowledge falls, stopping at 65535
++  // status counters. A table 5 read samples them into cmd_read_data and restarts them. If the apb
++  // side's answer flag of that read's tag is clear when the next command is taken, an apb reset cut the
++  // read before the requester had it, and the sampled counts, still in cmd_read_data, are added back at
++  // that edge, stopping at 65535. The flag was written as the read's transfer ended, before the next
++  // request rose
    logic [15:0] perr_count;
    logic [15:0] malformed_count;
++  logic        restore_pending;
 +  logic        counts_restored;
 +  logic [16:0] perr_sum;
 +  logic [16:0] malformed_sum;
 +
-+  assign counts_restored = ack_released && op_table == TABLE_COUNTERS && !answer_taken;
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      restore_pending <= 1'b0;
++    end else if (counters_read) begin
++      restore_pending <= 1'b1;
++    end else if (take) begin
++      restore_pending <= 1'b0;
++    end
++  end
++
++  assign counts_restored = take && restore_pending && !(cmd_ack_tag ? cmd_taken[1] : cmd_taken[0]);
 +  assign perr_sum = 17'(perr_count) + 17'(cmd_read_data[15:0]) + 17'(result_perr_pulse);
 +  assign malformed_sum = 17'(malformed_count) + 17'(cmd_read_data[31:16]) + 17'(malformed_pulse);
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -151,6 +165,9 @@
+@@ -151,6 +168,9 @@
        // an event in the sampling cycle opens the new period
        perr_count <= 16'(result_perr_pulse);
        malformed_count <= 16'(malformed_pulse);

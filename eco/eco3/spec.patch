@@ -4,10 +4,10 @@
  between two reads. A counter that has stopped at 65535 clears on a read in the same way. Release 1.0
  left the counters unchanged on a read, so they cleared only on core reset.
  
-+A table 5 read that an APB reset cuts before ``apb_pready`` rises leaves its counts in the counters.
-+The core adds them back as the command ends, stopping at 65535, and the next read returns them
-+together with the events since. Once ``apb_pready`` has risen, the counts are in ``RDATAn``, also when
-+an APB reset then cuts the transfer, and they stay there until the next read command.
++A table 5 read whose ``COMMAND`` transfer an APB reset cuts before it ends, in the cycle in which
++``apb_pready`` is high too, leaves its counts in the counters. The core adds them back when the next
++command reaches it, stopping at 65535, so the next read returns them together with the events since.
++Where ``apb_pready`` had risen, ``RDATAn`` hold the cut read's counts as well.
 +
  Ordering against lookups
  ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -20,6 +20,6 @@
 +Release 2.0
 +~~~~~~~~~~~
 +
-+A table 5 read cut by an APB reset before ``apb_pready`` rises leaves its counts for the next read,
-+as `Commands`_ gives. Earlier releases cleared the counters as such a read sampled them, so its
-+counts were lost.
++A table 5 read cut by an APB reset before its transfer ends leaves its counts for the next read, as
++`Commands`_ gives. Earlier releases cleared the counters as such a read sampled them, so its counts
++were lost.

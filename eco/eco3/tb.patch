@@ -1,16 +1,17 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -63,7 +63,8 @@
+@@ -63,7 +63,9 @@
     * - Counters
       - A counter read returns the parity errors and malformed keys since the previous read, or 65535
         if there were more. Results that leave around the read may fall on either side of it, but the
 -       reads together count every one exactly once
-+       reads together count every one exactly once. A read cut by an APB reset before ``apb_pready``
-+       rises leaves ``RDATAn`` as they were and its counts for the next read
++       reads together count every one exactly once. A read cut by an APB reset before its transfer
++       ends leaves its counts for the next read, and ``RDATAn`` as they were unless ``apb_pready`` had
++       risen
     * - End of run
       - Every accepted key has its result and every write is settled. A watchdog ends a run that
         hangs with ``BENCH FAIL``
-@@ -105,8 +106,9 @@
+@@ -105,8 +107,9 @@
         Three malformed keys on consecutive cycles, stepped one core cycle at a time across the sampling
         cycle of a counter read. The two reads of each trial must add up to three for each counter, and
         for each counter some first read must hold one or two of them, which puts an event into the
@@ -22,7 +23,7 @@
     * - ``+test=backpressure``
       - 32 keys taken with ``result_ready`` low and no more. A result taken from the full queue
         raises ``key_ready`` at the second edge after the transfer, the credit loop of the design plan.
-@@ -138,6 +140,17 @@
+@@ -138,6 +141,17 @@
         malformed one among the keys, and counter reads in traffic, two of them back to back, whose
         sum must equal the run's parity errors and malformed keys. ``STATUS`` reads in traffic, some
         after a read of an unmapped address, which must find ``ERROR`` both set and clear
@@ -31,18 +32,26 @@
 +       1 and a malformed leaf. Eight rounds of 10 to 60 parity-error keys and up to three malformed
 +       ones, each followed by a counter read that an APB reset of 40 ns cuts 4 to 6 ``apb_pclk``
 +       cycles after its setup phase, and then a normal read. Three cuts fall before ``apb_pready``
-+       rises, three after it and two after the transfer has ended, in random order. Where
-+       ``apb_pready`` had risen the counts are read from ``RDATA0``. In four rounds keys flow at one
-+       a cycle through the cut read, all malformed in two of them, so that both counters have an
-+       event in the cycle in which the counts are put back. The reads must add up to the parity-
-+       error results and malformed keys seen. Then a trie read and a trie write cut before
-+       ``apb_pready`` rises, after which the counters must read zero
++       rises, three while it is high and two after the transfer has ended, in random order. In four
++       rounds keys flow at one a cycle through the cut read, all malformed in two of them, so that
++       both counters have an event in the cycle in which the counts are put back. The reads whose
++       transfers ended must add up to the parity-error results and malformed keys seen. Then a trie
++       read and a trie write cut before ``apb_pready`` rises, after which the counters must read
++       zero and a read back settles the write
     * - ``+test=vectors``
       - The reference model's ``tests/cases/lookup``, compared with the case files and with the
         bench's own model
 --- a/tb/classifier_tb.sv
 +++ b/tb/classifier_tb.sv
-@@ -517,10 +517,13 @@
+@@ -270,7 +270,6 @@
+   longint perr_read_max = 0;
+   longint malformed_read_min = 0;
+   longint malformed_read_max = 0;
+-  bit counters_cut = 1'b0;
+   int counter_reads = 0;
+ 
+   // latency records
+@@ -517,10 +516,13 @@
      end
    end
  
@@ -56,28 +65,41 @@
    end
  
    // resets
-@@ -1021,7 +1024,9 @@
+@@ -558,7 +560,6 @@
+     perr_read_max = 0;
+     malformed_read_min = 0;
+     malformed_read_max = 0;
+-    counters_cut = 1'b0;
+     issue_free_cycle = 0;
+     last_taken_cycle = -1;
+   endfunction
+@@ -1021,9 +1022,10 @@
            cut_write_id = id;
            cut_command_open = 1'b1;
          end
 -      end else if (!write_bit && !refuse) begin
 +      end else if (!write_bit && !refuse && apb_pready_rise_ps > setup_ps) begin
-+        // the answer reached RDATAn as apb_pready rose. A read cut before that loads nothing and
-+        // leaves its counts in the counters
++        // the answer reached RDATAn as apb_pready rose. A cut counter read leaves its counts in the
++        // counters either way, for the next read
          rdata_known = 1'b0;
-         if (table_code == TABLE_COUNTERS) counters_cut = 1'b1;
+-        if (table_code == TABLE_COUNTERS) counters_cut = 1'b1;
        end
-@@ -1119,7 +1124,8 @@
+       next_command_after_cut = 1'b1;
+       return;
+@@ -1119,12 +1121,6 @@
          perr_ceiling += any_perr;
          malformed_ceiling += any_malformed;
        end
 -      // a counter read cut short by an APB reset may have cleared whatever had been counted
-+      // a counter read whose answer reached RDATAn just before an APB reset cut its transfer took
-+      // counts that no read returned
-       if (counters_cut) begin
-         perr_read_max = perr_ceiling;
-         malformed_read_max = malformed_ceiling;
-@@ -1463,7 +1469,7 @@
+-      if (counters_cut) begin
+-        perr_read_max = perr_ceiling;
+-        malformed_read_max = malformed_ceiling;
+-        counters_cut = 1'b0;
+-      end
+       check_count_read("parity-error", words[0][15:0], perr_floor, perr_ceiling, perr_read_min, perr_read_max);
+       check_count_read("malformed", words[0][31:16], malformed_floor, malformed_ceiling, malformed_read_min,
+                        malformed_read_max);
+@@ -1463,7 +1459,7 @@
        "backpressure": watchdog_us = 80.0;
        "saturate": watchdog_us = 80.0;
        "workload": watchdog_us = 80.0;
@@ -86,7 +108,7 @@
        "sweep_apb": watchdog_us = 150.0;
        "sweep_core": watchdog_us = 150.0;
        "random": watchdog_us = 150.0;
-@@ -1477,10 +1483,15 @@
+@@ -1477,10 +1473,15 @@
        "backpressure": test_backpressure();
        "saturate": test_saturate();
        "workload": test_workload();
@@ -105,7 +127,7 @@
          test_vectors();
 --- a/tb/classifier_tb_tests.svh
 +++ b/tb/classifier_tb_tests.svh
-@@ -457,6 +457,46 @@
+@@ -457,6 +457,48 @@
      wait_drained();
    endtask
  
@@ -142,9 +164,11 @@
 +    else point = CUT_BEFORE_READY;
 +    if (error) fail("cut counter read ended with pslverr");
 +
++    // a transfer that ended was received; one cut after apb_pready rose left the counts in RDATAn
++    // and in the counters, and is not read back
 +    if (point == CUT_BEFORE_READY) begin
 +      for (int word = 0; word < 4; word++) check_register(ADDR_RDATA0 + 12'(4 * word));
-+    end else begin
++    end else if (point == CUT_AFTER_END) begin
 +      check_read_data(TABLE_COUNTERS, 0, perr_floor, malformed_floor);
 +    end
 +  endtask
@@ -152,7 +176,7 @@
    // parity errors, malformed leaves and the counters
    task automatic test_errors();
      bit [31:0] dst;
-@@ -556,6 +596,14 @@
+@@ -556,6 +598,14 @@
      for (int i = 0; i < 66000; i++) begin
        key_queue.push_back(entries::key_random(malformed_dst[i % 2]));
      end
@@ -167,7 +191,7 @@
      while (key_queue.size() > 0) wait_cycles(1000);
      wait_drained();
      expect_counters(65535, 65535);
-@@ -1300,6 +1348,95 @@
+@@ -1300,6 +1350,98 @@
      if (error_flag_reads[1] == 0 || error_flag_reads[0] == 0) fail("random: STATUS.ERROR not read both set and clear");
    endtask
  
@@ -220,7 +244,7 @@
 +      end
 +      cut_counter_read(10000 * cycles[round] + 300 + $urandom_range(9400), point);
 +      points[point]++;
-+      if (point != CUT_BEFORE_READY) begin
++      if (point == CUT_AFTER_END) begin
 +        perr_returned += counters_read[15:0];
 +        malformed_returned += counters_read[31:16];
 +      end
@@ -242,8 +266,9 @@
 +    end
 +    if (points[CUT_BEFORE_READY] == 0) fail("no counter read was cut before apb_pready rose");
 +
-+    // a cut trie read and write leave the counters alone, with the damaged leaf in the read data
-+    stage_entry({96'd0, parity_leaf}, 1);
++    // a cut trie read and write leave the counters alone. The write stages another leaf, so that the
++    // read back at the end tells whether it landed
++    stage_entry({96'd0, entries::trie_leaf(20 + $urandom_range(100), 1 + $urandom_range(7))}, 1);
 +    for (int write_bit = 0; write_bit < 2; write_bit++) begin
 +      command_outcome_t outcome;
 +      stage_target(1, int'(dst_parity[31:20]));
@@ -258,6 +283,8 @@
 +      if (outcome != COMMAND_CUT) fail($sformatf("trie command (write %0d) was not cut", write_bit));
 +    end
 +    expect_counters(0, 0);
++
++    table_read(1, int'(dst_parity[31:20]));
 +  endtask
 +
    // operations and results written by the reference model, played as its case files describe

@@ -38,14 +38,16 @@
 +    assert rdata(port) == [1 << 16 | 3, 0, 0, 0]
 +
 +
-+def test_answered_cut_counter_read_is_in_rdata():
++def test_answered_cut_counter_read_is_in_rdata_and_kept():
 +    classifier, port = counter_port(4, 3)
 +    port.write(model.TARGET_ADDRESS, model.TABLE_COUNTERS << 16)
 +    port.write(model.STATUS_ADDRESS, 0)
 +    port.cut_command(False, answered=True)
 +    assert rdata(port) == [3 << 16 | 4, 0, 0, 0]
-+    assert (classifier.parity_errors, classifier.malformed) == (0, 0)
++    assert (classifier.parity_errors, classifier.malformed) == (4, 3)
 +    assert status_error(port) == 0
++    assert port.write(model.COMMAND_ADDRESS, 0) is False
++    assert rdata(port) == [3 << 16 | 4, 0, 0, 0]
 +    assert port.write(model.COMMAND_ADDRESS, 0) is False
 +    assert rdata(port) == [0, 0, 0, 0]
 +
@@ -91,11 +93,9 @@
 +            classifier.lookup(Key(dst_addr=dst(0x700 if choice == 0 else 0x701)))
 +            parity_errors += 1
 +            malformed += choice == 0
-+        answered = generator.random() < 0.5
-+        port.cut_command(False, answered)
-+        reads = [rdata(port)[0]] if answered else []
++        port.cut_command(False, generator.random() < 0.5)
 +        port.write(model.COMMAND_ADDRESS, 0)
-+        reads.append(rdata(port)[0])
++        reads = [rdata(port)[0]]
 +        read_parity_errors += sum(counts & 0xFFFF for counts in reads)
 +        read_malformed += sum(counts >> 16 for counts in reads)
 +    assert (read_parity_errors, read_malformed) == (parity_errors, malformed)
@@ -110,7 +110,7 @@
    logic cmd_busy = 1'b0;
    logic [127:0] cmd_read_data = '0;
    logic core_reset_n = 1'b0;
-+  logic cmd_taken;
++  logic [1:0] cmd_taken;
  
    cls_reset_sync u_apb_reset (
      .clk(apb_pclk),
@@ -124,46 +124,44 @@
    );
  
    int errors = 0;
-@@ -113,6 +115,38 @@
+@@ -113,6 +115,36 @@
      end
    end
  
-+  // cmd_taken rises only with apb_pready at the end of a COMMAND that the core answered, and falls only
-+  // as the next request rises. It has no reset, so it is judged from the first request on
-+  bit taken_known = 1'b0;
-+  logic pready_before = 1'b0;
-+  logic taken_before = 1'b0;
-+  logic req_before = 1'b0;
-+  int taken_rises = 0;
++  // the answer flag of a tag is set at the edge at which a COMMAND transfer with that tag ends with
++  // apb_pready high, and cleared at the first edge of an APB reset that cuts a command after its
++  // request rose. Neither flag changes at any other edge. They have no reset, so each is judged once
++  // written
++  logic [1:0] taken_before = 2'bxx;
++  logic ended_at_edge;
++  logic cut_at_edge;
++  logic tag_at_edge;
++  int taken_updates = 0;
++  int taken_clears = 0;
 +
 +  always @(posedge apb_pclk) begin
++    ended_at_edge = apb_pready && !apb_pslverr && apb_pwrite && apb_paddr == ADDR_COMMAND && apb_psel && apb_penable;
++    cut_at_edge = !apb_reset_n && (cmd_req || dut.answer_ready);
++    tag_at_edge = cmd_tag;
 +    #0.1;
-+    if (cmd_req && !req_before) begin
-+      if (cmd_taken !== 1'b0) fail("cmd_taken not cleared as the request rose");
-+      taken_known = 1'b1;
-+    end else if (taken_known && cmd_taken !== taken_before) begin
-+      if (cmd_taken === 1'b1) begin
-+        taken_rises++;
-+        if (!(apb_pready && !pready_before && !apb_pslverr && apb_pwrite && apb_paddr == ADDR_COMMAND)) begin
-+          fail("cmd_taken rose without apb_pready rising at the end of a COMMAND");
-+        end
-+      end else begin
-+        fail("cmd_taken fell with no new request");
++    for (int tag = 0; tag < 2; tag++) begin
++      if (ended_at_edge && tag_at_edge == 1'(tag)) begin
++        if (cmd_taken[tag] !== 1'b1) fail("answer flag not set as a COMMAND transfer with its tag ended");
++        taken_updates++;
++      end else if (cut_at_edge && tag_at_edge == 1'(tag)) begin
++        if (cmd_taken[tag] !== 1'b0) fail("answer flag not cleared by an APB reset that cut its command");
++        taken_clears++;
++      end else if (taken_before[tag] !== 1'bx && cmd_taken[tag] !== taken_before[tag]) begin
++        fail("answer flag changed at an edge at which no transfer with its tag ended or was cut");
 +      end
 +    end
-+    if (taken_known && apb_pready && !pready_before && !apb_pslverr && apb_pwrite && apb_paddr == ADDR_COMMAND
-+        && cmd_taken !== 1'b1) begin
-+      fail("COMMAND ended without pslverr and cmd_taken is not set");
-+    end
-+    pready_before = apb_pready;
 +    taken_before = cmd_taken;
-+    req_before = cmd_req;
 +  end
 +
    // apb requester. A transfer starts its setup phase at once, so a call right after the end of
    // another makes the two back to back; idle() leaves a cycle between them
    task automatic idle();
-@@ -208,6 +242,93 @@
+@@ -208,6 +240,96 @@
      end
    endtask
  
@@ -179,6 +177,7 @@
 +    logic [127:0] after;
 +    logic [127:0] answer;
 +    bit reset_done = 1'b0;
++    logic tag_of_cut;
 +    command(TABLE_TRIE1, 14'h0040, 1'b0, 1'b0);
 +    read_rdata(earlier);
 +    idle();
@@ -192,13 +191,13 @@
 +      begin
 +        @(posedge cmd_ack);
 +        answer = cmd_read_data;
++        tag_of_cut = cmd_tag;
 +        repeat (2) @(posedge apb_pclk);
 +        #3;
 +        if (apb_pready !== 1'b0) fail("apb_pready already high before the cut");
 +        apb_presetn = 1'b0;
 +        @(posedge apb_pclk);
 +        #0.1;
-+        if (cmd_taken !== 1'b0) fail("cmd_taken set at an edge with the APB reset low");
 +        repeat (3) @(posedge apb_pclk);
 +        #3;
 +        apb_presetn = 1'b1;
@@ -211,7 +210,7 @@
 +    apb_penable = 1'b0;
 +    repeat (3) @(posedge apb_pclk);
 +    #1;
-+    if (cmd_taken !== 1'b0) fail("cmd_taken set after a command cut before its load");
++    if (cmd_taken[tag_of_cut] !== 1'b0) fail("answer flag set after a command cut before its load");
 +    read_rdata(after);
 +    if (after !== earlier || after === answer) begin
 +      fail($sformatf("RDATA %h after a cut read, expected the earlier %h", after, earlier));
@@ -222,6 +221,7 @@
 +    logic [127:0] after;
 +    logic [127:0] answer;
 +    bit reset_done = 1'b0;
++    logic tag_of_cut;
 +    idle();
 +    write(ADDR_TARGET, {13'd0, TABLE_COUNTERS, 16'd0});
 +    idle();
@@ -233,6 +233,7 @@
 +      begin
 +        @(posedge apb_pready);
 +        answer = cmd_read_data;
++        tag_of_cut = cmd_tag;
 +        #1;
 +        apb_presetn = 1'b0;
 +        repeat (4) @(posedge apb_pclk);
@@ -247,27 +248,28 @@
 +    apb_penable = 1'b0;
 +    repeat (3) @(posedge apb_pclk);
 +    #1;
-+    if (cmd_taken !== 1'b1) fail("cmd_taken not kept through an APB reset after the load");
++    if (cmd_taken[tag_of_cut] !== 1'b0) fail("answer flag set after a transfer cut while apb_pready was high");
 +    read_rdata(after);
 +    if (after !== answer) fail($sformatf("RDATA %h after a read cut once loaded, expected %h", after, answer));
 +    command(TABLE_TRIE2, 14'h0005, 1'b1, 1'b0);
-+    if (cmd_taken !== 1'b1) fail("cmd_taken not set by the command after the cut");
++    if (cmd_taken[cmd_tag] !== 1'b1) fail("answer flag not set by the command after the cut");
 +  endtask
 +
    logic [11:0] unmapped[4] = '{12'h01c, 12'h030, 12'h414, 12'hffc};
  
    initial begin
-@@ -388,7 +509,13 @@
+@@ -388,7 +510,14 @@
      idle();
      expect_error_flag(1'b0, "after the command that followed the APB reset");
  
 +    // APB reset around the load of RDATAn: after the acknowledge has crossed and before apb_pready
-+    // rises nothing is loaded, from the rise on the answer and cmd_taken stay
++    // rises nothing is loaded, from the rise on the answer stays; neither transfer ends, so the answer
++    // flag of its tag is cleared
 +    cut_read_before_load();
 +    cut_read_after_load();
 +
      repeat (10) @(posedge apb_pclk);
-+    if (taken_rises == 0) fail("cmd_taken never rose");
++    if (taken_updates == 0 || taken_clears == 0) fail("answer flags never set, or never cleared by a cut");
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
@@ -354,18 +356,20 @@
 +	$(if $(filter $*,$(RELEASE_1_4_HANGING)),$(call check_hung,$(BUILD_DIR)/release_1_4/four_state/$*.log),$(call check_pass,$(BUILD_DIR)/release_1_4/four_state/$*.log))
 --- a/tests/unit/cls_handshake/cls_handshake_tb.sv
 +++ b/tests/unit/cls_handshake/cls_handshake_tb.sv
-@@ -0,0 +1,587 @@
+@@ -0,0 +1,591 @@
 +`timescale 1ps / 1ps
 +
 +// late copy of one crossing wire
-+module cls_handshake_skew (
-+  input  logic in,
-+  input  logic active,
-+  input  int   delay_ps,
-+  output logic out
++module cls_handshake_skew #(
++  parameter int WIDTH = 1
++) (
++  input  logic [WIDTH-1:0] in,
++  input  logic             active,
++  input  int               delay_ps,
++  output logic [WIDTH-1:0] out
 +);
 +
-+  logic late;
++  logic [WIDTH-1:0] late;
 +  time in_time = 0;
 +
 +  // an intra-assignment delay keeps every edge, where assign # would swallow pulses shorter than it
@@ -455,8 +459,8 @@
 +  logic cmd_req_core;
 +  logic cmd_tag_apb;
 +  logic cmd_tag_core;
-+  logic cmd_taken_apb;
-+  logic cmd_taken_core;
++  logic [1:0] cmd_taken_apb;
++  logic [1:0] cmd_taken_core;
 +  logic cmd_ack_core;
 +  logic cmd_ack_apb;
 +  logic cmd_ack_tag_core;
@@ -483,7 +487,9 @@
 +    .out(cmd_tag_core)
 +  );
 +
-+  cls_handshake_skew u_taken_skew (
++  cls_handshake_skew #(
++    .WIDTH(2)
++  ) u_taken_skew (
 +    .in(cmd_taken_apb),
 +    .active(delay_wire == "taken"),
 +    .delay_ps(delay_ps),
@@ -511,9 +517,9 @@
 +    .out(cmd_busy_apb)
 +  );
 +
-+  // the release 1.4 pair has no cmd_taken wire
++  // the release 1.4 pair has no cmd_taken wires
 +`ifdef CLS_RELEASE_1_4_HANDSHAKE
-+  assign cmd_taken_apb = 1'b0;
++  assign cmd_taken_apb = 2'b00;
 +`endif
 +
 +  cls_apb_slave #(
@@ -948,7 +954,7 @@
    logic cmd_ack_tag;
    logic cmd_busy;
    logic [127:0] cmd_read_data;
-+  logic cmd_taken;
++  logic [1:0] cmd_taken;
    logic op_pending;
    logic [2:0] op_table;
    logic [13:0] op_index;
@@ -970,7 +976,7 @@
      .op_pending(op_pending),
      .op_table(op_table),
      .op_index(op_index),
-@@ -329,6 +332,137 @@
+@@ -329,6 +332,150 @@
      join
    endtask
  
@@ -986,10 +992,9 @@
 +  endtask
 +
 +  // a command cut by an APB reset. late puts the reset after the acknowledge has crossed, one APB
-+  // edge before RDATAn would load; otherwise it falls as the acknowledge rises. events_at_end gives
-+  // each counter one event in the cycle after the acknowledge falls, when the core ends the command
++  // edge before RDATAn would load; otherwise it falls as the acknowledge rises
 +  task automatic cut_command(input logic [2:0] table_code, input logic write, input logic late,
-+                             input logic events_at_end = 1'b0, input logic [13:0] index = '0);
++                             input logic [13:0] index = '0);
 +    logic [31:0] value;
 +    logic error;
 +    bit reset_done = 1'b0;
@@ -1011,16 +1016,6 @@
 +        apb_presetn = 1'b1;
 +        reset_done = 1'b1;
 +      end
-+      begin
-+        if (events_at_end) begin
-+          @(negedge core_clk iff u_ops.ack_released);
-+          result_perr_pulse <= 1'b1;
-+          malformed_pulse <= 1'b1;
-+          @(negedge core_clk);
-+          result_perr_pulse <= 1'b0;
-+          malformed_pulse <= 1'b0;
-+        end
-+      end
 +    join_any
 +    wait (reset_done);
 +    disable fork;
@@ -1032,7 +1027,7 @@
 +    if (cmd_busy) fail("core still busy after a cut command");
 +  endtask
 +
-+  // restore of the counts of a table 5 read that never reached RDATAn
++  // restore of the counts of a table 5 read whose transfer never ended, as the next command is taken
 +  task automatic cut_counter_reads();
 +    logic [31:0] value;
 +    logic error;
@@ -1053,12 +1048,26 @@
 +    cut_command(TABLE_COUNTERS, 1'b0, 1'b1);
 +    read_counters(32'h00020001);
 +
-+    // an event in the cycle in which the counts are put back is counted once
++    // an event in the cycle in which the next command is taken and the counts are put back is counted
++    // once
 +    pulse_events(4, 2);
-+    cut_command(TABLE_COUNTERS, 1'b0, 1'b1, 1'b1);
-+    read_counters(32'h00030005);
++    cut_command(TABLE_COUNTERS, 1'b0, 1'b1);
++    apb_write(12'h010, {13'd0, TABLE_COUNTERS, 16'd0});
++    fork
++      apb_write(12'h014, 32'h0);
++      begin
++        @(negedge core_clk iff u_ops.take);
++        if (!u_ops.counts_restored) fail("counts not put back as the next command was taken");
++        result_perr_pulse <= 1'b1;
++        malformed_pulse <= 1'b1;
++        @(negedge core_clk);
++        result_perr_pulse <= 1'b0;
++        malformed_pulse <= 1'b0;
++      end
++    join
++    check_rdata({96'd0, 32'h00030005});
 +
-+    // a read whose answer reached RDATAn is not put back
++    // a read cut while apb_pready is high has its counts in RDATAn and in the counters
 +    pulse_events(6, 7);
 +    apb_write(12'h010, {13'd0, TABLE_COUNTERS, 16'd0});
 +    reset_done = 1'b0;
@@ -1082,6 +1091,16 @@
 +    apb_penable = 1'b0;
 +    repeat (3) @(posedge apb_pclk);
 +    check_rdata(128'h00070006);
++    read_counters(32'h00070006);
++    read_counters(32'h0);
++
++    // a read whose transfer ended before an APB reset is not put back
++    pulse_events(2, 3);
++    read_counters(32'h00030002);
++    apb_presetn = 1'b0;
++    repeat (4) @(posedge apb_pclk);
++    apb_presetn = 1'b1;
++    repeat (3) @(posedge apb_pclk);
 +    read_counters(32'h0);
 +
 +    // cut writes and trie and bucket reads leave the counters alone, with nonzero read data behind
@@ -1090,7 +1109,7 @@
 +    pulse_events(3, 2);
 +    cut_command(TABLE_TRIE4, 1'b0, 1'b1);
 +    cut_command(TABLE_TRIE4, 1'b1, 1'b1);
-+    cut_command(TABLE_BUCKET, 1'b0, 1'b1, 1'b0, {8'd7, 6'd47});
++    cut_command(TABLE_BUCKET, 1'b0, 1'b1, {8'd7, 6'd47});
 +    read_counters(32'h00020003);
 +  endtask
 +
@@ -1108,7 +1127,7 @@
    initial begin
      logic [127:0] bucket_entry;
      logic [31:0] value;
-@@ -471,10 +605,10 @@
+@@ -471,10 +618,10 @@
      apb_write(12'h014, 32'h1);
      if (stored(store_key(TABLE_TRIE3, 14'h004)) !== 128'h44444444) fail("command after the core reset not carried out");
  
@@ -1121,7 +1140,7 @@
      apb_write(12'h014, 32'h1, 1'b1);
      core_rst_n = 1'b1;
  
-@@ -505,6 +639,9 @@
+@@ -505,6 +652,9 @@
        read_counters({16'(counted_next), 16'(counted_next)});
      end
  
@@ -1131,7 +1150,7 @@
      repeat (10) @(posedge apb_pclk);
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -515,7 +652,7 @@
+@@ -515,7 +665,7 @@
    end
  
    initial begin

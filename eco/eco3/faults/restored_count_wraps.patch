@@ -3,7 +3,7 @@ Never apply to rtl/ or to the patched copy's sources of a working build; the sig
 
 --- a/build/eco3/rtl/cls_op_engine.sv
 +++ b/build/eco3/rtl/cls_op_engine.sv
-@@ -166,7 +166,7 @@
+@@ -169,7 +169,7 @@
        perr_count <= 16'(result_perr_pulse);
        malformed_count <= 16'(malformed_pulse);
      end else if (counts_restored) begin
