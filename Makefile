@@ -72,7 +72,8 @@ $(eval $(call content_stamp,$(PLACE_DIR)/1_scan.sha256,$(FLOORPLAN_DIR)/5_tracks
 $(PLACE_DIR)/1_scan.odb: $(PLACE_DIR)/1_scan.sha256
 	$(call layout,flow/scan_chains.tcl,$(FLOORPLAN_DIR)/5_tracks.odb,$(basename $@))
 
-$(eval $(call content_stamp,$(PLACE_DIR)/$(DESIGN).sha256,$(PLACE_DIR)/1_scan.odb flow/place.tcl flow/spares.tcl flow/rules.tcl $(LAYOUT_COMMON)))
+$(eval $(call content_stamp,$(PLACE_DIR)/$(DESIGN).sha256,$(PLACE_DIR)/1_scan.odb flow/place.tcl flow/stage.tcl flow/spares.tcl flow/rules.tcl \
+  $(wildcard tools/hooks/place_touch_up.tcl) $(LAYOUT_COMMON)))
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/$(DESIGN).sha256
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/1_scan.odb,$(basename $@))
 
@@ -141,7 +142,8 @@ $(ROUTE_DIR)/2_eco.odb: $(ROUTE_DIR)/2_eco.sha256
 	@grep '^eco:' $(basename $@).log
 endif
 
-$(eval $(call content_stamp,$(FINAL_DIR)/$(DESIGN).sha256,$(ROUTED_DATABASE) flow/final.tcl $(ROUTE_COMMON)))
+$(eval $(call content_stamp,$(FINAL_DIR)/$(DESIGN).sha256,$(ROUTED_DATABASE) flow/final.tcl flow/power_recovery.tcl \
+  $(ROUTE_COMMON)))
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/$(DESIGN).sha256
 	$(call layout,flow/final.tcl,$(ROUTED_DATABASE),$(basename $@))
 

@@ -59,10 +59,10 @@ proc output_slack {outputs} {
 # cells that stay
 proc keep_setup {round margin} {
   set pass 0
-  while {[lindex [worst_slacks] 0] < $margin && [incr pass] <= 10} {
+  while {[lindex [worst_slacks] 0] < $margin && [incr pass] <= 20} {
     set names {}
     foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
-                    -group_path_count 500 -endpoint_path_count 1] {
+                    -group_path_count 2000 -endpoint_path_count 1] {
       foreach point [get_property $path points] {
         dict set names [string map {\\ {}} [get_full_name [get_property [get_property $point pin] instance]]] 1
       }
@@ -81,14 +81,17 @@ proc keep_setup {round margin} {
 }
 
 # moves logic cells to the regular threshold where their setup slack is over the margin by a floor, in
-# rounds from the largest floor down. Cells of a round on paths that fall under the margin go back, and a
-# round that still leaves setup under the margin or hold under zero goes back whole. A cell whose output then
+# rounds from the largest floor down. The margin is the worst setup slack where that is smaller, so that no
+# path gets worse than the worst. Cells of a round on paths that fall under the margin go back, and a round
+# that still leaves setup under the margin or hold under zero goes back whole. A cell whose output then
 # breaks a slew or load limit goes back to its old threshold
 proc recover_thresholds {margin floors} {
   set candidates [threshold_candidates]
   lassign [worst_slacks] setup hold
+  set margin [expr {min($margin, $setup)}]
   set before [limit_violators]
-  puts [format "threshold recovery: %d candidates, setup %.1f ps, hold %.1f ps" [llength $candidates] $setup $hold]
+  puts [format "threshold recovery: %d candidates, setup %.1f ps, hold %.1f ps, margin %.1f ps" \
+    [llength $candidates] $setup $hold $margin]
 
   set moved {}
   foreach floor $floors {
