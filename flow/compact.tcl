@@ -47,7 +47,7 @@ set m8_strap_shift 5.12
 # design there gave larger flops, a larger clock tree and 0.6 mW more on the workload
 set place_touch_up_failing_only 1
 
-# logic cells with setup slack over a margin of 12 ps (or the worst slack, where smaller) by a floor move
-# to the regular threshold on the routed database, the floor from 150 ps down to 12 ps, for the workload's
-# power
-set threshold_recovery {12 {150 80 50 35 25 18 12}}
+# logic cells with setup slack over a margin of 15 ps by a floor move to the regular threshold on the
+# routed database, the floor from 150 ps down to 12 ps, for the workload's power. Sign-off read paths
+# through moved cells up to 14 ps worse than the flow, so no such path is left under the margin
+set threshold_recovery {15 {150 80 50 35 25 18 12}}

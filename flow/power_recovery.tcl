@@ -62,7 +62,7 @@ proc keep_setup {round margin} {
   while {[lindex [worst_slacks] 0] < $margin && [incr pass] <= 20} {
     set names {}
     foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
-                    -group_path_count 2000 -endpoint_path_count 1] {
+                    -group_path_count 100000 -endpoint_path_count 1] {
       foreach point [get_property $path points] {
         dict set names [string map {\\ {}} [get_full_name [get_property [get_property $point pin] instance]]] 1
       }
@@ -75,23 +75,23 @@ proc keep_setup {round margin} {
         lappend kept $candidate
       }
     }
+    if {[llength $kept] == [llength $round]} break
     set round $kept
   }
   return $round
 }
 
 # moves logic cells to the regular threshold where their setup slack is over the margin by a floor, in
-# rounds from the largest floor down. The margin is the worst setup slack where that is smaller, so that no
-# path gets worse than the worst. Cells of a round on paths that fall under the margin go back, and a round
-# that still leaves setup under the margin or hold under zero goes back whole. A cell whose output then
-# breaks a slew or load limit goes back to its old threshold
+# rounds from the largest floor down. Cells of a round on paths under the margin go back, so every path
+# through a moved cell keeps the margin, and a round that leaves the worst setup slack worse than before
+# or hold under zero goes back whole. A cell whose output then breaks a slew or load limit goes back to
+# its old threshold
 proc recover_thresholds {margin floors} {
   set candidates [threshold_candidates]
   lassign [worst_slacks] setup hold
-  set margin [expr {min($margin, $setup)}]
+  set worst_before $setup
   set before [limit_violators]
-  puts [format "threshold recovery: %d candidates, setup %.1f ps, hold %.1f ps, margin %.1f ps" \
-    [llength $candidates] $setup $hold $margin]
+  puts [format "threshold recovery: %d candidates, setup %.1f ps, hold %.1f ps" [llength $candidates] $setup $hold]
 
   set moved {}
   foreach floor $floors {
@@ -104,7 +104,7 @@ proc recover_thresholds {margin floors} {
     }
     set round [keep_setup $round $margin]
     lassign [worst_slacks] setup hold
-    if {$setup < $margin || $hold < 0} {
+    if {$setup < min($margin, $worst_before) - 0.05 || $hold < 0} {
       foreach candidate $round { [lindex $candidate 0] swapMaster [lindex $candidate 1] }
       set round {}
     }
