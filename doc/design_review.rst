@@ -392,3 +392,36 @@ part of the release's work. The run records, section Release 2.0, give the figur
        keeps lock, design and bench of every configuration; releases 1.0 to 1.4 are held by the digests
        of ``make signoff``, and the scripts that they read keep their output byte for byte
      - CI measured on a clean checkout
+
+Table handshake of release 2.0
+------------------------------
+
+Two faults of the RTL against the design plan, section Table handshake, in every release up to 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Run
+   * - H1
+     - The APB side changes the command tag at the edge that raises the request, and the core copies it
+       from a synchroniser of its own as it takes the request: with the tag wire 30 ps later than the
+       request, 14 of 400 ``COMMAND`` transfers never end
+     - Serious
+     - The core copies the tag with the command fields on the synchronised request; the crossing entry
+       lists it as qualified data
+     - the unit bench of the pair with one crossing wire late, 400 of 400 at 30 and 300 ps, and its run on
+       release 1.4's pair, which must hang
+   * - H2
+     - A table 5 read clears the counters as it samples them, so a read cut by an APB reset, also while
+       ``apb_pready`` is high, loses its counts: 450 of 888 parity errors returned in the bench's cut
+       sequence
+     - Serious
+     - The APB side keeps an answer flag for each tag value, written as a transfer ends or is cut; the
+       core puts the held counts back when it takes the next command if the flag is clear
+     - ``cut_counters`` at the end of each ``resets`` run (888 of 888), the unit benches of the engine
+       and completer, four faults of the restore

@@ -258,11 +258,20 @@ budgets, clocks, layers, reserved M6 and M7 tracks, supply pins on M9, pin sides
 pins along each edge. It is synthesized and laid out afresh, so its abstract, pin positions, timing
 models and netlist are its own, and release 1.4 stays the part for the present chip.
 
+Two faults of the table handshake are mended in release 2.0 and stand in releases 1.0 to 1.4. In those
+releases a ``COMMAND`` transfer can hang with ``apb_pready`` low until an APB reset, when the command tag
+reaches the core's synchroniser a core cycle after the request; the chance grows with the skew between
+the two wires (14 of 400 commands at 30 ps in the unit bench of the pair). Software that drives them
+should bound each ``COMMAND`` transfer and free the bus with an APB reset, after which it cannot tell
+whether the command took effect. In releases 1.1 to 1.4 a table 5 read cut by an APB reset loses its
+counts. In release 2.0 a table 5 read whose transfer an APB reset cuts before it ends leaves its counts
+for the next read ("Chabahar-CLS interface specification", section Commands), so software that adds up
+the counts of the reads it receives counts every event once.
+
 The outline is 467.802 x 311.040 um (145,505 um2), against release 1.4's 492.480 x 328.320 um. The
 macro rows keep their height. The middle row stands 0.48 um north of the centre, so the south channel
 is 30.00 um high and the north one 29.04 um, and the spine is 20.37 um wide. The figures below are from
-the working build of commit 0609d96 at 8 threads (``make compact``), whose routed DEF equals a build at
-6 threads.
+the working build of commit 2f2c362 at 8 threads (``make compact``).
 
 .. include:: pins_2.0.rst
 
@@ -283,25 +292,25 @@ Clock insertion from the clock port to the registers, nominal delays on extracte
      - Release 2.0, mean (min to max) ps
      - Release 1.4, mean (min to max) ps
    * - ``core_clk`` SS, port registers
-     - 274.1 (270.5 to 283.7)
+     - 294.1 (288.2 to 304.8)
      - 289.2 (281.6 to 306.8)
    * - ``core_clk`` SS, all registers
-     - 279.9 (264.7 to 313.5)
+     - 300.1 (279.1 to 324.2)
      - 296.0 (278.6 to 323.8)
    * - ``core_clk`` FF, port registers
-     - 182.5 (178.0 to 186.2)
+     - 197.5 (193.8 to 201.9)
      - 189.6 (184.5 to 198.9)
    * - ``bus_clk`` SS, all registers
-     - 220.3 (216.6 to 224.5)
+     - 211.5 (206.6 to 216.1)
      - 197.3 (193.9 to 199.9)
    * - ``bus_clk`` FF, all registers
-     - 153.0 (150.5 to 155.7)
+     - 149.5 (146.3 to 152.2)
      - 133.9 (130.1 to 138.4)
    * - ``apb_pclk`` SS, all registers
-     - 115.4 (113.8 to 116.1)
+     - 113.3 (112.1 to 115.1)
      - 106.7 (105.5 to 107.8)
    * - ``apb_pclk`` FF, all registers
-     - 77.7 (76.3 to 78.7)
+     - 77.4 (75.7 to 79.7)
      - 72.6 (71.3 to 73.7)
 
 The port arcs of the committed timing models, at the first point of each table (sharpest edge,
@@ -313,8 +322,9 @@ writes these tables and the pin table above):
 .. include:: port_arcs_2.0_FF.rst
 
 ``STATUS.ERROR`` is an ordinary register of the APB completer in release 2.0 (``u_apb.error_flag``),
-cleared synchronously as in release 1.4, and it is on a scan chain: 10,981 flops are on the 32 chains,
-one more than release 1.4's, whose flag is a spare flop off the chains. The scan ports, clocks and the
+cleared synchronously as in release 1.4, and it is on a scan chain: 10,983 flops are on the 32 chains,
+three more than release 1.4's, whose flag is a spare flop off the chains (the flag, the two answer flags,
+the answer strobe and the restore flag, less the two flops of the tag's old synchroniser). The scan ports, clocks and the
 chain count are release 1.4's, and the chain lengths differ by at most one. Test patterns are generated
 from release 2.0's own netlist.
 
@@ -324,10 +334,11 @@ M8 pair ends at the north edge, where the north pins cut the spine's M5 straps s
 Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 has release 1.3's 64 clusters and 780 spare cells with release 1.3's mix. Every unit has at
-least the clusters that bring 90% of its registers within 50 um of one, after each centre moved onto a
-cell of the unit, and the own spare check finds 9,621 of 9,893 registers within reach and every unit
-at 90% or more. The map is runs/images/classifier_compact_spares.png.
+Release 2.0 has release 1.3's 64 clusters and 780 spare cells with release 1.3's mix. Each unit got at
+least the clusters that brought 90% of its registers within 50 um of one on the placement at their
+insertion, after each centre moved onto a cell of the unit. On the routed design the own spare check
+finds 9,489 of 9,895 registers within reach, and two units under 90%: bucket channel 8 (84.7%) and the
+row encoder (89.9%). The map is runs/images/classifier_compact_spares.png.
 
 .. include:: spare_cells_2.0.rst
 

@@ -18,19 +18,19 @@ classifier,wire_length_um,1.6384e+06
 classifier-compact,bench_cycles,24133
 classifier-compact,bench_latency_cycles,17
 classifier-compact,bench_mkeys_per_s,386
-classifier-compact,cell_area_um2,9950.09
+classifier-compact,cell_area_um2,10075.8
 classifier-compact,core_area_um2,145505
 classifier-compact,die_area_um2,145505
-classifier-compact,excepted_endpoints,1136
-classifier-compact,exceptions,26
-classifier-compact,hold_slack_ns,0.011732
+classifier-compact,excepted_endpoints,1264
+classifier-compact,exceptions,34
+classifier-compact,hold_slack_ns,0.012483
 classifier-compact,max_delays_ns,15.645
 classifier-compact,period_ns,0.645
-classifier-compact,power_mw,366.5
-classifier-compact,setup_slack_ns,0.018199
-classifier-compact,synth_cells,56641
-classifier-compact,timed_endpoints,62616
-classifier-compact,wire_length_um,1.59499e+06
+classifier-compact,power_mw,366.997
+classifier-compact,setup_slack_ns,0.002492
+classifier-compact,synth_cells,56921
+classifier-compact,timed_endpoints,62624
+classifier-compact,wire_length_um,1.69038e+06
 classifier-eco1,bench_cycles,23516
 classifier-eco1,bench_latency_cycles,17
 classifier-eco1,bench_mkeys_per_s,360.8
