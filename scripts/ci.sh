@@ -67,7 +67,7 @@ signoff_partial() {
 # go to routing (4) and constrained (4); the function step's 4 go to routed, and the floorplan step's one to
 # rules, equivalence and own_checks in turn.
 # On a clean checkout of commit 054b424 with an empty home folder and nothing else running, all 19 steps
-# passed in 1547 s (25.8 min): the longest chain is the function steps, unit_eco2 and routed.
+# passed in 1547 s (25.8 min): the longest chain is the function steps, the unit step and routed.
 
 step model "" "" python3 -m pytest -q tests/model
 step function "" "" signoff_partial classifier "$function_threads" --only lock,design,bench,coverage,mutants \
