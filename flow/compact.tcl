@@ -32,9 +32,14 @@ set utilization [expr {($macro_area_um2 + $cell_area_um2) / ([lindex $die_size 0
 set pbus_stage1_centre 94.38
 set pbus_fence_width 16.0
 
-# spare cells: release 1.3's 64 clusters (780 cells), each unit at least the clusters that its reach takes
-# with 5 um kept back for a cluster's spread and legalisation, the rest to the units with the most cells a
-# cluster; left to the reach alone, the smaller outline took 55 clusters, and four units fell under 90%
+# spare cells: release 1.3's 64 clusters (780 cells). The centres are registers of the unit taken one at a
+# time, each bringing the most registers not yet within reach under it (the cover rule), since the centres
+# of release 1.3's rule (the means of groups of cells, moved onto a cell) took 63 clusters for the reach on
+# this outline and left chan8 at 84.7% and the encoder at 89.9% of their registers within reach on the
+# routed layout. Each unit gets the fewest clusters that bring 90% of its registers within the reach with
+# 5 um kept back for a cluster's spread and legalisation, the rest go to the units with the most registers
+# a cluster
+set spare_centre_rule cover
 set spare_reach_margin 5.0
 set spare_cluster_total 64
 
@@ -51,3 +56,13 @@ set place_touch_up_failing_only 1
 # routed database, the floor from 150 ps down to 12 ps, for the workload's power. Sign-off read paths
 # through moved cells up to 14 ps worse than the flow, so no such path is left under the margin
 set threshold_recovery {15 {150 80 50 35 25 18 12}}
+
+# clock trees: the leaves aim at a slew of 45 ps at the registers, where the libraries' pace gave 33 ps. The
+# kit's flops draw the same power at their clock pins from 20 to 80 ps of slew (least at 40), so the slower
+# edge costs them nothing, while the leaves each drive more registers: on the same placement the trees took
+# 953 buffers against 1,171, and sign-off read 366.12 mW against 366.84 mW on the workload
+set cts_max_slew 45
+# the slower edges left the macros of the shared leaves, whose wires run on to the lane registers, up to
+# 13 ps later than the latest register, and the core clock's skew at 61.4 ps at SS over the 60 ps of the
+# requirements: the trees are evened out again once the clock plan stands (56.6 ps at SS, 45.6 ps at FF)
+set clock_balance 1

@@ -35,6 +35,7 @@ set_wire_rc -clock -layers $cts_leaf_layers
 estimate_parasitics -placement
 set cts_args [list -max_skew $cts_max_skew]
 if {[info exists cts_buffers]} { lappend cts_args -buf_list $cts_buffers }
+if {[info exists cts_max_slew]} { lappend cts_args -max_slew $cts_max_slew }
 clock_tree_synthesis {*}$cts_args
 report_cts -out_file $report_dir/cts.rpt
 
@@ -74,6 +75,11 @@ if {[info exists spare_clusters]} { insert_spare_flops }
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+# a grade may have the trees evened out again after its clock plan
+if {[info exists clock_balance]} {
+  run_hook clock_balance
+  estimate_parasitics -placement
+}
 write_summary $report_dir/tree.rpt [concat [skew_lines] [slack_lines]]
 
 # repair; the scan enable nets are constant under the constraints and would be passed by, so they are

@@ -138,6 +138,131 @@ proc snap_centres {points centres} {
   return $snapped
 }
 
+# registers of a unit by the prefix of their names, as the centres of their boxes: the flops, which the
+# spare check counts
+proc unit_registers {prefix} {
+  set points {}
+  set length [string length $prefix]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    if {![string equal -length $length $prefix [plain_name $inst]]} continue
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+# cover rule: the centres are registers of the unit, taken one at a time, each the one that brings the most
+# registers not yet within the radius (um) within it, which is what the spare check counts. Candidates are
+# every register of a unit, or an even sample of about 400 in larger units; once all are covered, the
+# candidate farthest from the centres so far. Returns the count of centres taken and their list
+proc cover_centres {points radius count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr {$radius * $dbu}]
+  set step [expr {max(1, [llength $points] / 400)}]
+  set near {}
+  for {set c 0} {$c < [llength $points]} {incr c $step} {
+    lassign [lindex $points $c] cx cy
+    set within {}
+    set index 0
+    foreach point $points {
+      if {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy) <= $limit} { lappend within $index }
+      incr index
+    }
+    dict set near $c $within
+  }
+  set covered [lrepeat [llength $points] 0]
+  set centres {}
+  set counts {}
+  set count_covered 0
+  while {[llength $centres] < $count} {
+    set best -1
+    set best_gain 0
+    dict for {c within} $near {
+      set gain 0
+      foreach index $within { if {![lindex $covered $index]} { incr gain } }
+      if {$gain > $best_gain} {
+        set best $c
+        set best_gain $gain
+      }
+    }
+    if {$best < 0} {
+      set best_distance -1
+      dict for {c within} $near {
+        set distance [lindex [nearest_centre [lindex $points $c] $centres] 1]
+        if {$distance > $best_distance} {
+          set best $c
+          set best_distance $distance
+        }
+      }
+    }
+    lappend centres [lindex $points $best]
+    foreach index [dict get $near $best] {
+      if {![lindex $covered $index]} {
+        lset covered $index 1
+        incr count_covered
+      }
+    }
+    lappend counts $count_covered
+  }
+  list $centres $counts
+}
+
+# the centres of every unit by the cover rule, in spare_cluster_total clusters: first for each unit the
+# fewest that cover the planned share of its registers within the reach less spare_reach_margin, then one
+# at a time to the unit with the smallest share so covered. Returns pairs of a unit and its registers and
+# centres
+proc cover_spare_centres {} {
+  global spare_clusters spare_reach spare_share spare_reach_margin spare_cluster_total
+  set radius [expr {$spare_reach - $spare_reach_margin}]
+  set unit_registers {}
+  set unit_counts {}
+  set unit_covered {}
+  dict for {unit plan} $spare_clusters {
+    set points [unit_registers [lindex $plan 0]]
+    if {![llength $points]} { error "spares: no registers under [lindex $plan 0]" }
+    dict set unit_registers $unit $points
+    set needed [expr {int(ceil($spare_share * [llength $points] - 1e-9))}]
+    lassign [cover_centres $points $radius [expr {min(12, [llength $points])}]] centres counts
+    set count 1
+    foreach covered $counts {
+      if {$covered >= $needed} break
+      incr count
+    }
+    if {$count > [llength $counts]} { error "spares: 12 clusters cover less than the share of $unit" }
+    dict set unit_counts $unit $count
+    dict set unit_covered $unit $counts
+  }
+  set least [tcl::mathop::+ {*}[dict values $unit_counts]]
+  if {$least > $spare_cluster_total} {
+    error "spares: the reach takes $least clusters, more than the $spare_cluster_total planned"
+  }
+  for {set left [expr {$spare_cluster_total - $least}]} {$left > 0} {incr left -1} {
+    set best ""
+    set best_share 2.0
+    dict for {unit count} $unit_counts {
+      set covered [lindex [dict get $unit_covered $unit] [expr {$count - 1}]]
+      set share [expr {double($covered) / [llength [dict get $unit_registers $unit]]}]
+      if {$share < $best_share} {
+        set best $unit
+        set best_share $share
+      }
+    }
+    dict incr unit_counts $best
+  }
+  puts "spares: $least clusters cover the share within [format %g $radius] um, [expr {$spare_cluster_total - $least}]\
+    more to the units with the smallest share within it"
+  set unit_centres {}
+  dict for {unit count} $unit_counts {
+    set points [dict get $unit_registers $unit]
+    lassign [cover_centres $points $radius $count] centres counts
+    dict set unit_centres $unit [list $points $centres]
+    puts [format "spares: %-9s %5d registers, %d clusters, %.1f%% within %g um" $unit [llength $points] $count \
+      [expr {100.0 * [lindex $counts end] / [llength $points]}] $radius]
+  }
+  return $unit_centres
+}
+
 # cells of a cluster side by side from its centre, a few microns to a row, for the legaliser to settle
 proc place_in_cluster {inst centre slot} {
   global spare_row_width
@@ -184,50 +309,63 @@ proc insert_spare_gates {} {
   set counts {}
   set clusters 0
 
-  # each unit's cells and its fewest clusters
+  # each unit's cells and its fewest clusters; a grade may set spare_centre_rule to cover, which places
+  # them by the registers that the reach counts (cover_spare_centres)
   set unit_points {}
   set unit_counts {}
-  dict for {unit plan} $spare_clusters {
-    lassign $plan prefix
-    set points [unit_points $prefix]
-    if {![llength $points]} { error "spares: no cells under $prefix" }
-    dict set unit_points $unit $points
-    dict set unit_counts $unit [cluster_count $points]
-  }
+  set unit_centres {}
+  if {[info exists ::spare_centre_rule] && $::spare_centre_rule eq "cover"} {
+    dict for {unit pair} [cover_spare_centres] {
+      lassign $pair points centres
+      dict set unit_points $unit $points
+      dict set unit_centres $unit $centres
+    }
+  } else {
+    dict for {unit plan} $spare_clusters {
+        lassign $plan prefix
+      set points [unit_points $prefix]
+      if {![llength $points]} { error "spares: no cells under $prefix" }
+      dict set unit_points $unit $points
+      dict set unit_counts $unit [cluster_count $points]
+    }
 
-  # a grade that fixes the number of clusters gives those left first to units whose moved centres miss the
-  # reach with spare_reach_margin kept back, then one at a time to the unit with the most cells a cluster
-  if {[info exists ::spare_cluster_total]} {
-    set least [tcl::mathop::+ {*}[dict values $unit_counts]]
-    if {$least > $::spare_cluster_total} {
-      error "spares: the reach takes $least clusters, more than the $::spare_cluster_total planned"
-    }
-    set left [expr {$::spare_cluster_total - $least}]
-    dict for {unit count} $unit_counts {
-      set points [dict get $unit_points $unit]
-      while {$left > 0 && ![reach_kept $points $count $::spare_reach_margin]} {
-        incr count
-        incr left -1
+    # a grade that fixes the number of clusters gives those left first to units whose moved centres miss the
+    # reach with spare_reach_margin kept back, then one at a time to the unit with the most cells a cluster
+    if {[info exists ::spare_cluster_total]} {
+      set least [tcl::mathop::+ {*}[dict values $unit_counts]]
+      if {$least > $::spare_cluster_total} {
+        error "spares: the reach takes $least clusters, more than the $::spare_cluster_total planned"
       }
-      dict set unit_counts $unit $count
-    }
-    set short {}
-    dict for {unit count} $unit_counts {
-      if {![reach_kept [dict get $unit_points $unit] $count $::spare_reach_margin]} { lappend short $unit }
-    }
-    puts "spares: $least clusters for the reach, [expr {$::spare_cluster_total - $least - $left}] more for\
-      the margin, $left to the fullest units; short of the margin: [expr {[llength $short] ? $short : "none"}]"
-    for {} {$left > 0} {incr left -1} {
-      set best ""
-      set best_load 0.0
+      set left [expr {$::spare_cluster_total - $least}]
       dict for {unit count} $unit_counts {
-        set load [expr {double([llength [dict get $unit_points $unit]]) / $count}]
-        if {$load > $best_load} {
-          set best $unit
-          set best_load $load
+        set points [dict get $unit_points $unit]
+        while {$left > 0 && ![reach_kept $points $count $::spare_reach_margin]} {
+          incr count
+          incr left -1
         }
+        dict set unit_counts $unit $count
       }
-      dict incr unit_counts $best
+      set short {}
+      dict for {unit count} $unit_counts {
+        if {![reach_kept [dict get $unit_points $unit] $count $::spare_reach_margin]} { lappend short $unit }
+      }
+      puts "spares: $least clusters for the reach, [expr {$::spare_cluster_total - $least - $left}] more for\
+        the margin, $left to the fullest units; short of the margin: [expr {[llength $short] ? $short : "none"}]"
+      for {} {$left > 0} {incr left -1} {
+        set best ""
+        set best_load 0.0
+        dict for {unit count} $unit_counts {
+          set load [expr {double([llength [dict get $unit_points $unit]]) / $count}]
+          if {$load > $best_load} {
+            set best $unit
+            set best_load $load
+          }
+        }
+        dict incr unit_counts $best
+      }
+    }
+    dict for {unit count} $unit_counts {
+      dict set unit_centres $unit [cluster_centres [dict get $unit_points $unit] $count]
     }
   }
 
@@ -236,7 +374,7 @@ proc insert_spare_gates {} {
     set points [dict get $unit_points $unit]
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
-    set centres [cluster_centres $points [dict get $unit_counts $unit]]
+    set centres [dict get $unit_centres $unit]
     puts [format "spares: %-9s %5d cells in (%.1f, %.1f) to (%.1f, %.1f) um, %d clusters" $unit [llength $points] \
       [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] \
       [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}] \

@@ -5,10 +5,14 @@ COMPACT_DIR ?= build/compact
 COMPACT_SIGNOFF_DIR ?= build/signoff/classifier_compact
 COMPACT_PINS_REFERENCE ?= $(FAST2_DIR)/flow/final/$(DESIGN).def
 COMPACT_OWN_CHECKS := $(FAST2_OWN_CHECKS) check-spares check-hold-margin
+# spare cells of release 2.0: 64 clusters, of which the APB completer's one and the command engine's two
+# hold 18 cells (four AO22 and four flops) and the rest 12
+COMPACT_SPARE_TOTAL := 786
 COMPACT_ARGS = FAST_DIR=$(COMPACT_DIR) FAST_SETTINGS=flow/compact.tcl FAST_INCLUDES="flow/fast.tcl flow/fast2.tcl" \
 	FAST_VIEWS=views/2.0 FAST_SOURCE_DIR=$(ECO3_DIR) FAST_SOURCES=eco3-sources \
 	FAST_PINS_REFERENCE=$(COMPACT_PINS_REFERENCE) FAST_PINS_COMPARE=scripts/compare_pin_order.py \
-	FAST_OWN_CHECKS="$(COMPACT_OWN_CHECKS)" ROUTED_ECO=flow/eco_routed.tcl HOLD_AREA_LIMIT=$(FAST2_HOLD_AREA_LIMIT)
+	FAST_OWN_CHECKS="$(COMPACT_OWN_CHECKS)" ROUTED_ECO=flow/eco_routed.tcl HOLD_AREA_LIMIT=$(FAST2_HOLD_AREA_LIMIT) \
+	SPARE_TOTAL=$(COMPACT_SPARE_TOTAL)
 
 .PHONY: compact compact-check-pins-bad
 

@@ -259,7 +259,7 @@ needs = ["$compact/flow/synth/classifier.v", "$compact/flow/floorplan/*.odb", "$
 name = "compact_spares_broken"
 build = "awk -f tests/cases/spares/broken_spares.awk $compact/flow/final/classifier.def > $compact/flow/final/broken.def && mv $compact/flow/final/broken.def $compact/flow/final/classifier.def"
 command = "make compact-run-check-spares COMPACT_DIR=$compact THREADS=1"
-says = "check_spares: 779 spare cells, 780 expected"
+says = "check_spares: 785 spare cells, 786 expected"
 needs = ["$compact/flow/final/classifier.def"]
 
 # hold at the fast corner against the kept margin: bus_clk's hold in the functional report at +9.9 ps
