@@ -271,7 +271,8 @@ the counts of the reads it receives counts every event once.
 The outline is 467.802 x 311.040 um (145,505 um2), against release 1.4's 492.480 x 328.320 um. The
 macro rows keep their height. The middle row stands 0.48 um north of the centre, so the south channel
 is 30.00 um high and the north one 29.04 um, and the spine is 20.37 um wide. The figures below are from
-the working build of commit 2f2c362 at 8 threads (``make compact``).
+the working build of commit 8d1ba62 at 8 threads (``make compact``), whose routed DEF equals that of
+the release run named in the README.
 
 .. include:: pins_2.0.rst
 
@@ -292,25 +293,25 @@ Clock insertion from the clock port to the registers, nominal delays on extracte
      - Release 2.0, mean (min to max) ps
      - Release 1.4, mean (min to max) ps
    * - ``core_clk`` SS, port registers
-     - 294.1 (288.2 to 304.8)
+     - 286.0 (274.5 to 303.0)
      - 289.2 (281.6 to 306.8)
    * - ``core_clk`` SS, all registers
-     - 300.1 (279.1 to 324.2)
+     - 290.1 (266.5 to 316.7)
      - 296.0 (278.6 to 323.8)
    * - ``core_clk`` FF, port registers
-     - 197.5 (193.8 to 201.9)
+     - 191.9 (182.2 to 201.6)
      - 189.6 (184.5 to 198.9)
    * - ``bus_clk`` SS, all registers
-     - 211.5 (206.6 to 216.1)
+     - 207.7 (198.3 to 211.8)
      - 197.3 (193.9 to 199.9)
    * - ``bus_clk`` FF, all registers
-     - 149.5 (146.3 to 152.2)
+     - 139.0 (132.7 to 144.5)
      - 133.9 (130.1 to 138.4)
    * - ``apb_pclk`` SS, all registers
-     - 113.3 (112.1 to 115.1)
+     - 118.6 (117.0 to 119.8)
      - 106.7 (105.5 to 107.8)
    * - ``apb_pclk`` FF, all registers
-     - 77.4 (75.7 to 79.7)
+     - 82.5 (79.9 to 84.1)
      - 72.6 (71.3 to 73.7)
 
 The port arcs of the committed timing models, at the first point of each table (sharpest edge,
@@ -334,11 +335,15 @@ M8 pair ends at the north edge, where the north pins cut the spine's M5 straps s
 Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 has release 1.3's 64 clusters and 780 spare cells with release 1.3's mix. Each unit got at
-least the clusters that brought 90% of its registers within 50 um of one on the placement at their
-insertion, after each centre moved onto a cell of the unit. On the routed design the own spare check
-finds 9,489 of 9,895 registers within reach, and two units under 90%: bucket channel 8 (84.7%) and the
-row encoder (89.9%). The map is runs/images/classifier_compact_spares.png.
+Release 2.0 has release 1.3's 64 clusters with release 1.3's mixes, 786 spare cells: the command
+engine's two clusters and the APB completer's one hold the register mix (four AO22 and four flops), the
+other 61 the logic mix. Each centre is a register of its unit, taken one at a time as the one that
+brings the most of the unit's registers not yet within 45 um (the 50 um reach less 5 um for a
+cluster's spread and legalisation) on the placement at their insertion. Each unit first got the fewest
+clusters that bring 90% of its registers so within reach, and the 10 clusters left went one at a time
+to the unit with the smallest share. On the routed design the own spare check finds 9,726 of 9,895
+registers within 50 um, and every unit at 94.3% or more (bucket channel 0 the least). The map is
+runs/images/classifier_compact_spares.png.
 
 .. include:: spare_cells_2.0.rst
 

@@ -18,19 +18,19 @@ classifier,wire_length_um,1.6384e+06
 classifier-compact,bench_cycles,24133
 classifier-compact,bench_latency_cycles,17
 classifier-compact,bench_mkeys_per_s,386
-classifier-compact,cell_area_um2,10075.8
+classifier-compact,cell_area_um2,9967.19
 classifier-compact,core_area_um2,145505
 classifier-compact,die_area_um2,145505
 classifier-compact,excepted_endpoints,1264
 classifier-compact,exceptions,34
-classifier-compact,hold_slack_ns,0.012483
+classifier-compact,hold_slack_ns,0.011702
 classifier-compact,max_delays_ns,15.645
 classifier-compact,period_ns,0.645
-classifier-compact,power_mw,366.997
-classifier-compact,setup_slack_ns,0.002492
+classifier-compact,power_mw,366.142
+classifier-compact,setup_slack_ns,0.014276
 classifier-compact,synth_cells,56921
 classifier-compact,timed_endpoints,62624
-classifier-compact,wire_length_um,1.69038e+06
+classifier-compact,wire_length_um,1.68646e+06
 classifier-eco1,bench_cycles,23516
 classifier-eco1,bench_latency_cycles,17
 classifier-eco1,bench_mkeys_per_s,360.8
