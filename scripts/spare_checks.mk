@@ -21,7 +21,8 @@ check-spares:
 	@$(call check_spares,$(FINAL_DEF),$(CHECKS_DIR)/spares.log); status=$$?; \
 	  cat $(CHECKS_DIR)/spares.log; [ $$status -eq 0 ] && grep -qx 'check_spares: PASS' $(CHECKS_DIR)/spares.log
 
-# a spare XOR removed and the ops cluster moved 200 um east; the expected lines hold no layout's figures
+# a spare XOR removed and the ops cluster moved 200 um east; the expected lines hold no layout's figures, and
+# the count line follows the grade's total
 check-spares-bad:
 	$(spare_settings)
 	@mkdir -p $(CHECKS_DIR)/bad
@@ -31,6 +32,8 @@ check-spares-bad:
 	@while read -r line; do \
 	  grep -qxF "$$line" $(CHECKS_DIR)/bad/spares.log || { echo "check-spares-bad: missing: $$line"; exit 1; }; \
 	done < $(BAD_SPARES)/expected.txt
+	@line="check_spares: $$(( $(SPARE_TOTAL) - 1 )) spare cells, $(SPARE_TOTAL) expected"; \
+	  grep -qxF "$$line" $(CHECKS_DIR)/bad/spares.log || { echo "check-spares-bad: missing: $$line"; exit 1; }
 	@grep -xF -f $(BAD_SPARES)/expected.txt $(CHECKS_DIR)/bad/spares.log
 	@rm $(CHECKS_DIR)/bad/broken_spares.def
 	@echo "check-spares-bad: failed as expected"

@@ -1,6 +1,6 @@
 # Copies a DEF with the XOR of leaf's spare cluster taken out (component and pins) and the cluster of ops
 # moved 200 um east, so far from the registers of ops. ops has a single cluster, which lies near x = 250 um
-# in release 1.3.
+# in release 1.3; in release 2.0 it has two, and only the first moves.
 BEGIN {
   removed_cell = "spare_leaf_0_xor_0"
   moved_prefix = "spare_ops_0_"
