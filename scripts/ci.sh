@@ -64,10 +64,12 @@ signoff_partial() {
 # release 1.3 is not built here.
 # At CI_THREADS=15 and FLOW_THREADS=8, the model tests (1 thread) and the function steps (4 and 3) run
 # beside place and flow (8), and floorplan (1) and early (2) on the placed design. The flow's 8 threads then
-# go to routing (4) and constrained (4); the function step's 4 go to routed, and the floorplan step's one to
-# rules, equivalence and own_checks in turn.
-# On a clean checkout of commit 054b424 with an empty home folder and nothing else running, all 19 steps
-# passed in 1547 s (25.8 min): the longest chain is the function steps, the unit step and routed.
+# go to routing (4) and constrained (4), and routing's 4 to routed once it ends; the floorplan step's one
+# goes to rules, equivalence and own_checks in turn.
+# On a clean checkout of commit 3d681bb with an empty home folder and nothing else running, all 19 steps
+# passed in 2436 s (40.6 min), routed waiting for the function steps and the unit step (1757 s) and taking
+# their threads; it now follows routing (ended at 1061 s), so the longest chain is place, flow and
+# constrained (1785 s there).
 
 step model "" "" python3 -m pytest -q tests/model
 step function "" "" signoff_partial classifier "$function_threads" --only lock,design,bench,coverage,mutants \
@@ -99,7 +101,7 @@ step early place model signoff_partial classifier_compact 2 --early build/compac
 step routing flow "" signoff_partial classifier_compact "$routing_threads" --only routing --out build/signoff/ci_routing
 step constrained flow "" signoff_partial classifier_compact "$constrained_threads" --only constrained,exceptions \
   --out build/signoff/ci_constrained
-step routed flow unit signoff_partial classifier_compact "$function_threads" --only slack,structure,macros,grid \
+step routed flow routing signoff_partial classifier_compact "$routing_threads" --only slack,structure,macros,grid \
   --out build/signoff/ci_routed
 
 # routed design: manufacturability rules, equivalence to the RTL, own checks. own_checks comes after
