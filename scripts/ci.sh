@@ -68,8 +68,9 @@ signoff_partial() {
 # goes to rules, equivalence and own_checks in turn.
 # On a clean checkout of commit 3d681bb with an empty home folder and nothing else running, all 19 steps
 # passed in 2436 s (40.6 min), routed waiting for the function steps and the unit step (1757 s) and taking
-# their threads; it now follows routing (ended at 1061 s), so the longest chain is place, flow and
-# constrained (1785 s there).
+# their threads; it now follows routing (ended at 1061 s), so the longest chain there would be place, flow
+# and constrained (1785 s). Commit 68c00c9 passed all 19 in 2865 s on the same machine while the host took
+# up to 13% of its time away (steal), every step slower than before, with that chain the longest.
 
 step model "" "" python3 -m pytest -q tests/model
 step function "" "" signoff_partial classifier "$function_threads" --only lock,design,bench,coverage,mutants \
