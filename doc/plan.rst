@@ -269,7 +269,7 @@ table gives release 2.0's crossings.
        read by the core only as it takes the next command
    * - Acknowledge and echoed tag
      - Core to APB
-     - Two flops each. The tag changes two core cycles or more before the acknowledge rises and
+     - Two flops each. The tag changes at least one core cycle before the acknowledge rises and
        stays while it is high, and the APB side compares it in every cycle, so a tag that arrives
        late only delays the end of the transfer
    * - Busy level

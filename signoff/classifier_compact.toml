@@ -60,7 +60,7 @@ reason = "the APB reset is asserted asynchronously and released through its own 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.cmd_req", "u_ops.cmd_ack", "u_ops.cmd_ack_tag", "u_ops.cmd_busy", "u_core_reset.stage2"]
-reason = "four-phase command handshake: the request into the core, and the acknowledge, its tag, busy and the core-in-reset level back to the APB side, each through two flops. The core sets the tag two cycles or more before the acknowledge rises and the APB side compares it in every cycle, so a late tag only delays the end of the transfer"
+reason = "four-phase command handshake: the request into the core, and the acknowledge, its tag, busy and the core-in-reset level back to the APB side, each through two flops. The core sets the tag at least one core cycle before the acknowledge rises and the APB side compares it in every cycle, so a late tag only delays the end of the transfer"
 
 [[crossing]]
 scheme = "qualified"
